@@ -1,0 +1,240 @@
+Plan
+====
+
+kallichore-pdec is the PDCCH polar decoder of a 5G NR handset modem. It decodes every blind-decoding candidate with a successive-cancellation list (SCL) decoder of list size 8, checks the CRC against up to eight RNTIs and returns the DCI payload. Six identical engines (``pdec_engine``, instances ``u_engine_0`` to ``u_engine_5``) sit in two rows around a spine of top logic (``pdec_top``). The design is built in ASAP7 for one clock of 1.06 GHz (943 ps) and closed at SS, 0.63 V, 100 C with 5% OCV, with hold also met at FF.
+
+The ports, packets, results and reset behaviour are in the interface chapter. This chapter is the rest of the specification: the decoding rules, which fix every result bit, the engine and top micro-architecture, and the floorplan, clock, power and timing budgets with their derivations.
+
+Levels and modes
+----------------
+
+=========  ===============  ==========================  ================  ==============================
+Level      Module           Instances                   Signal layers     Estimate
+=========  ===============  ==========================  ================  ==============================
+partition  ``pdec_engine``  ``u_engine_0`` to ``_5``    M1 to M6          28,000 cells, 14 SRAMs
+top        ``pdec_top``     one                         M1 to M7          15,000 cells
+=========  ===============  ==========================  ================  ==============================
+
+M8 and M9 carry power at the top. There is one clock, ``clk``. Two modes are timed:
+
+======  ========  ===========  =============  =========================================
+Mode    Period    ``scan_en``  ``test_mode``  Use
+======  ========  ===========  =============  =========================================
+func    943 ps    0            0              functional operation and scan capture
+shift   10 ns     1            1              scan shift at 100 MHz
+======  ========  ===========  =============  =========================================
+
+Corners are the kit's SS, TT and FF. Setup and hold are met at SS and FF. Power and IR drop are judged at SS.
+
+Decoding
+--------
+
+The decoder follows the PDCCH coding chain of 3GPP TS 38.212 (NR, Multiplexing and channel coding), section 7.3: CRC attachment with 24 leading ones and RNTI scrambling (7.3.2), and polar coding with the input bit interleaver (I_IL = 1, section 5.3.1.1) and no parity-check bits (7.3.3, section 5.3.1). Rate recovery is done by the demodulator, so the decoder receives the N LLRs of the code bits d_0 to d_N-1 and the frozen flag of each bit index u_i. The frozen set is the demodulator's choice, and the decoder does not check it.
+
+Every rule below is exact. The reference model and the RTL follow the same rules, so their results agree bit for bit.
+
+Number formats
+~~~~~~~~~~~~~~
+
+=================  ===========  ===============================================
+Quantity           Width        Range
+=================  ===========  ===============================================
+channel LLR        6 bits       -32 to 31, sign-extended on reading
+internal LLR       8 bits       -127 to 127, saturating
+path metric        12 bits      0 to 4095, unsigned, saturating
+CRC syndrome       24 bits      one per path
+=================  ===========  ===============================================
+
+f and g
+~~~~~~~
+
+For LLRs a and b and a partial-sum bit s::
+
+   f(a, b)    = sgn * min(|a|, |b|),  sgn = -1 if exactly one of a, b is negative, else +1
+   g(a, b, s) = sat(b + a) if s = 0,  sat(b - a) if s = 1
+
+sat() clips to -127 to 127. The hard decision of an LLR L is 1 when L < 0, else 0.
+
+Successive-cancellation tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The code is x = u G_N with G_N the n-fold Kronecker power of F = [[1, 0], [1, 1]] (no bit reversal). A node at level l covers 2^l consecutive bit indices [a, a + 2^l). The root is the node at level n. For a node with input LLRs y of length 2^l (the channel LLRs at the root):
+
+- its left child gets f(y_k, y_k+h) for k = 0 to h - 1, with h = 2^(l-1),
+- once the left child is decoded, with partial sums beta_L, the right child gets g(y_k, y_k+h, beta_L,k),
+- once the right child is decoded, with partial sums beta_R, the node's partial sums are (beta_L xor beta_R, beta_R).
+
+A leaf (level 0) has one LLR L_i and decides u_i. Its partial sum is u_i.
+
+Path metrics and the list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list always holds eight paths, numbered 0 to 7. Before the first bit, every path has the same empty history, path 0 has metric 0 and paths 1 to 7 have metric 4095. Each path runs the tree above with its own decisions.
+
+At a frozen leaf every path decides u_i = 0, its metric grows by |L_i| if L_i < 0, and the path keeps its number.
+
+At an information leaf each path p gives two candidates, c = 2p + u for u = 0 and 1, with metric PM_p + |L_i| when u differs from the hard decision of L_i, and PM_p otherwise. All sums saturate at 4095. Candidate c ranks before candidate d when its metric is smaller, or when the metrics are equal and c < d. The eight candidates of ranks 0 to 7 survive, and the candidate of rank r becomes path r, with the whole history of its parent p = c / 2 and the decision u = c mod 2.
+
+Because paths 1 to 7 start at 4095, the list fills with true paths over the first three information bits.
+
+CRC check
+~~~~~~~~~
+
+The information leaves, in increasing bit index, carry c'_0 to c'_K-1, the interleaved CRC-attached payload: c'_k = c_Pi(k) with the pattern of section 5.3.1.1 for K_IL,max = 164 (table 5.3.1.1-1). The payload is a_0 to a_A-1 = c_0 to c_A-1, and c_A to c_K-1 are the CRC bits p_0 to p_23, of which p_8 to p_23 are scrambled by the RNTI, x_rnti,0 (its most significant bit) onto p_8.
+
+The CRC polynomial is CRC24C of section 5.1::
+
+   g(D) = D^24 + D^23 + D^21 + D^20 + D^17 + D^15 + D^13 + D^12 + D^8 + D^4 + D^2 + D + 1
+
+A 24-bit column col(m) is the remainder of D^(24 + m) divided by g(D), with bit i the coefficient of D^(23 - i). The interleaving pattern is walked with an index t from 0 to 163: entry t is used when Pi_max(t) >= 164 - K, and then it gives the next information bit k. The column of that bit is:
+
+- h(t) = col(139 - Pi_max(t)) when Pi_max(t) < 140 (a payload bit, a_j with j = Pi_max(t) - (164 - K)),
+- h(t) = the unit vector of bit Pi_max(t) - 140 otherwise (CRC bit p_i with i = Pi_max(t) - 140).
+
+This column does not depend on K, because a smaller K only drops leading entries. Each path keeps a syndrome S, which starts at C0(A), the remainder of (D^23 + ... + D + 1) D^(24 + A), the share of the 24 leading ones. Each information bit of value 1 adds its column by exclusive or. After the last information bit, S_0 to S_7 are 0 and S_8 to S_23 equal the RNTI bits x_rnti,0 to x_rnti,15 for a valid codeword.
+
+Each path also keeps an entry mask, which starts as the set of enabled RNTI entries of its context's configuration. At CRC bit p_i with i >= 8, after adding the column, entry e leaves the mask when S_i differs from bit 15 - (i - 8) of the RNTI of entry e. At every CRC bit the interleaving pattern has already placed all the payload bits that bit i depends on, so S_i is final there.
+
+A path fails at CRC bit p_i, i < 8, when S_i = 1, and at CRC bit p_i, i >= 8, when its entry mask becomes empty. A failed path stays failed and stays in the list with its metric. Failure alone changes no selection.
+
+Early termination
+~~~~~~~~~~~~~~~~~
+
+With early termination enabled in the context's configuration, the candidate stops right after an information bit at which every one of the eight paths has failed. The result then has early_term = 1 and crc_ok = 0.
+
+Result
+~~~~~~
+
+After the last bit, a path passes when it has not failed and its mask is not empty. The chosen path is the passing path of smallest metric, the lower path number winning a tie. crc_ok is 1 when a path passes, and the entry field is the lowest entry of its mask. Its decisions at the information bits give c', and the payload bits are a_j = c'_k for the k with Pi(k) = j < A. With no passing path the result has crc_ok = 0 and no payload.
+
+Engine
+------
+
+Each engine holds four contexts (candidates) that time-interleave through one pipeline. The parameter ``LANES`` in ``pdec_pkg`` is the number of f/g lanes per path. It is 8.
+
+========================  ==========================================================================
+Unit                      Function
+========================  ==========================================================================
+``eng_input``             port registers, channel-buffer write, beat and K counts, configuration
+                          tables
+``ctx_ctrl``              context states, SC schedule of each context, issue, bank and partial-sum
+                          port reservation, end of decoding, credit return
+``ptr_xbar``              pointer tables of every context and the 8 x 64-bit crossbar
+``fg_lanes``              f and g lanes of all paths, leaf registers (levels 0 to 2)
+``pm_sel``                path metrics, 16 candidate metrics and the 8-of-16 selection
+``psum``                  partial-sum registers and the partial-sum memory
+``crc_chk``               syndromes, entry masks and failure flags of every path, interleaver
+                          table walk
+``surv_tb``               survivor memory write, choice of the path and traceback
+``eng_result``            result packet build, result credits and result port registers
+========================  ==========================================================================
+
+Memories
+~~~~~~~~
+
+=================  =====  ========================  =====================================================
+Use                Count  Macro                     Organisation
+=================  =====  ========================  =====================================================
+path LLR banks     8      ``fakeram_256x64``        bank p for path p; context c owns words 64c to 64c + 63
+channel buffer     2      ``fakeregfile_128x64``    beat b of context c goes to file b[3] xor b[4] xor b[5],
+                                                    word 32c + b[4:0]; bits 47:0 LLRs, 55:48 frozen flags
+partial sums       1      ``fakeram7_64x256``       word 16c + q holds chunk q (bits 32q to 32q + 31) of
+                                                    the partial-sum array of all eight paths, path p in
+                                                    bits 32p + 31 to 32p
+survivors          3      ``fakeram7_256x32``       information bit k of context c at word 192c + k of the
+                                                    three macros read as one 768-word memory; path r in
+                                                    bits 4r + 3 to 4r (parent in 3:1, decision in 0)
+=================  =====  ========================  =====================================================
+
+Each macro sits behind a wrapper (``sram_bank``, ``sram_chan``, ``sram_psum``, ``sram_surv``). The testbench uses its own models of the macros, because the kit's models OR new data into the stored word, model the register file as single-port, or are empty. A read returns the word as it was before a write in the same cycle.
+
+Bank words hold eight 8-bit LLRs, LLR 0 in bits 7:0. The levels of 8 to 256 LLRs lie in each context's 64 words at these offsets:
+
+=======  ======  =====  ======
+Level    LLRs    Words  Offset
+=======  ======  =====  ======
+8        256     32     0
+7        128     16     32
+6        64      8      48
+5        32      4      56
+4        16      2      60
+3        8       1      62
+=======  ======  =====  ======
+
+The root's children (level n - 1) are read from the channel buffer. Word j of a level-l output takes words j and j + 2^l / 16 of level l + 1, which lie in the same bank. At level n - 1 it takes beats j and j + N/16, which lie in different files for every N.
+
+Levels 0 to 2 live in leaf registers of each path and context: four LLRs at level 2, two at level 1, and the frozen flags of the current level-3 node.
+
+Lazy copy
+~~~~~~~~~
+
+A pointer table gives, for each context, path and bank level, the bank that holds that path's LLRs. Every operation computes one level for all eight paths at once, reads the parent level of path p from the bank that its pointer names, through the crossbar, and writes its own bank p. The pointer of p for the written level then names p. At an information bit, survivor r takes the whole pointer row of its parent. Because all paths write the same level in the same operation, no write can destroy a word that another path still reads.
+
+The partial sums use the in-place array P of N bits per path. A leaf writes P[i] = u_i. When the right child of a node [a, a + 2^l) is decoded, P[a .. a + 2^(l-1)) is replaced by its exclusive or with P[a + 2^(l-1) .. a + 2^l). P then holds, for every left child on the current path, exactly the partial sums that the g of its right sibling needs. The 32 bits of the current chunk live in registers, where the combines up to level 5 are done in one cycle. A finished chunk is written to the partial-sum memory, and chunk pointers (one per context, path and chunk) give the slot that holds each path's chunk, as the LLR pointers do. Combines at level 6 and above are operations of their own that read two chunk words and write one.
+
+At an information bit the leaf registers, the current chunk, the syndrome, entry mask and failure flag of survivor r are copied from its parent.
+
+Operations and pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision loop has seven stages:
+
+=====  =====  ==================================================================================
+Stage  Name   Work
+=====  =====  ==================================================================================
+1      ISS    context chosen, pointer table read, bank, channel and partial-sum addresses driven
+2      RD     bank or leaf-register read, crossbar, register
+3      FG     f/g lanes, register
+4      PM     16 candidate metrics; internal operations and frozen leaves write back
+5      S1     survivor selection, pairwise comparisons
+6      S2     survivor selection, ranks, parents and decisions
+7      UPD    pointer rows, leaf registers, partial sums, syndromes and metrics written;
+              survivor word written
+=====  =====  ==================================================================================
+
+One operation issues per cycle. Before leaf i, with l = ctz(i) (l = n for i = 0), the schedule computes the right child at level l by g (not for i = 0), then left children down to level 1 by f, then the leaf:
+
+=========  =================  ===========================  ======================================
+Kind       Output level       Issues                       Reads, writes
+=========  =================  ===========================  ======================================
+root       n - 1              1 per output word            both channel files; all banks at stage 4
+bank       3 to n - 2         2 per output word (B1, B2)   bank word at B1 and at B2, held
+                                                           between; all banks at stage 4 of B2
+leaf 2     2                  1                            one bank word; leaf registers; frozen
+                                                           flags from the channel buffer
+leaf 1     1                  1                            leaf registers
+decision   0                  1                            leaf registers; metrics at stage 4
+                                                           (frozen) or 7 (information)
+combine    partial sums       2 per chunk pair             two partial-sum words, one written
+=========  =================  ===========================  ======================================
+
+B1 and B2 of one word issue in consecutive cycles. The words of one node's f or g are independent and may issue back to back. Any other operation of a context waits until the previous operation of that context has written back: 4 cycles after its issue for internal operations and frozen leaves, 7 for information leaves. A bank or partial-sum read cannot issue in a cycle in which an earlier operation writes that memory. Among ready contexts the one that started decoding first issues.
+
+End of a candidate
+~~~~~~~~~~~~~~~~~~
+
+When a context has decided its last bit or terminated early, it queues for ``surv_tb``. That unit chooses the path, walks the survivor words from the last information bit back to the first, maps each decision to its payload position with the interleaving pattern, and hands the status and payload to ``eng_result``. After the result's last word has left the engine, the context returns its credit on ``cin_credit``.
+
+Configuration
+~~~~~~~~~~~~~
+
+Each engine keeps two configuration tables and a pointer to the one in force. On the first beat of a configuration packet the table in force is copied into the other one. The beats then write that copy, and on the last beat, unless ``cin_error`` is set, it comes into force. Each context records at its first beat which table is in force and uses it until its result has left. The top holds a configuration packet while any context in any engine still uses the table that the copy would overwrite.
+
+Top logic
+---------
+
+==================  ==========  ================================================================
+Unit                Place       Function
+==================  ==========  ================================================================
+``top_ingress``     west end    ingress buffer (two beats), packet framing and checks,
+                                configuration hold
+``top_dispatch``    west end    context busy and table bits for 24 contexts, free-context
+                                choice, candidate bus drive
+``top_spine``       spine       pipeline registers of the candidate bus, credits, results and
+                                reset
+``top_merger``      east end    result buffer of ``RES_CREDITS`` words per engine, packet
+                                round robin, egress register
+``top_reset``       west end    reset synchroniser and the reset pipeline
+==================  ==========  ================================================================
+
+A candidate goes to the engine with the most free contexts, the lower engine number winning a tie, and there to its lowest free context. The beat path from the ingress register to the channel-buffer write is ingress register, dispatch register, mid-spine register, engine input register and the macro write: four cycles against the limit of five.
