@@ -100,7 +100,7 @@ A path fails at CRC bit p_i, i < 8, when S_i = 1, and at CRC bit p_i, i >= 8, wh
 Early termination
 ~~~~~~~~~~~~~~~~~
 
-With early termination enabled in the context's configuration, the candidate stops right after an information bit at which every one of the eight paths has failed. The result then has early_term = 1 and crc_ok = 0.
+With early termination enabled in the context's configuration, the candidate stops right after an information bit at which every one of the eight paths has failed. The result then has early_term = 1 and crc_ok = 0. This holds at the last information bit too. With no entry enabled, every mask is empty from the start, so every path fails at the first scrambled CRC bit that it decodes, and with early termination enabled the candidate stops there.
 
 Result
 ~~~~~~
