@@ -161,7 +161,7 @@ Level    LLRs    Words  Offset
 3        8       1      62
 =======  ======  =====  ======
 
-The root's children (level n - 1) are read from the channel buffer. Word j of a level-l output takes words j and j + 2^l / 16 of level l + 1, which lie in the same bank. At level n - 1 it takes beats j and j + N/16, which lie in different files for every N.
+The root's children (level n - 1) are read from the channel buffer. Word j of a level-l output takes words j and j + 2^l / 8 of level l + 1, which lie in the same bank. At level n - 1 it takes beats j and j + N/16, which lie in different files for every N.
 
 Levels 0 to 2 live in leaf registers of each path and context: four LLRs at level 2, two at level 1, and the frozen flags of the current level-3 node.
 
@@ -208,7 +208,22 @@ decision   0                  1                            leaf registers; metri
 combine    partial sums       2 per chunk pair             two partial-sum words, one written
 =========  =================  ===========================  ======================================
 
-B1 and B2 of one word issue in consecutive cycles. The words of one node's f or g are independent and may issue back to back. Any other operation of a context waits until the previous operation of that context has written back: 4 cycles after its issue for internal operations and frozen leaves, 7 for information leaves. A bank or partial-sum read cannot issue in a cycle in which an earlier operation writes that memory. Among ready contexts the one that started decoding first issues.
+B1 and B2 of one word issue in consecutive cycles. The words of one node's f or g are independent and may issue back to back. Any other operation of a context waits until the previous operation of that context has written back: 4 cycles after its issue for internal operations and frozen leaves, 7 for information leaves. A bank or partial-sum read cannot issue in a cycle in which an earlier operation writes that memory. Among ready contexts, priority rotates by one context every cycle. The plan first gave priority to the context that had started decoding first, which starved the youngest context and measured 2,058 cycles per candidate in the workload run, against 1,914 with the rotation.
+
+Throughput
+~~~~~~~~~~
+
+The schedule model (``make model``) issues every operation of one engine cycle by cycle with the rules above, with four contexts loaded and a new candidate loading as soon as a credit returns. Per N = 512 candidate it counts 1,600 issues and 1,152 bank-port cycles at ``LANES`` = 8, as the arithmetic of the review predicted, plus 34 combine issues.
+
+===========  ==================  ==================  ======================================
+``LANES``    Cycles, K = 164     Cycles, K = 56      Note
+===========  ==================  ==================  ======================================
+8            1,982               1,895               chosen
+4            2,279               2,222               a third bank issue per word, since four
+                                                     lanes give only four outputs per issue
+===========  ==================  ==================  ======================================
+
+Four lanes miss the 2,000-cycle goal, so ``LANES`` stays at 8 although the engine is larger than its estimate (see Size). The workload run of the testbench measures 1,914 cycles per candidate at the top with all six engines loaded.
 
 End of a candidate
 ~~~~~~~~~~~~~~~~~~

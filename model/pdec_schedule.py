@@ -209,7 +209,8 @@ class Engine:
             self.issue(context, issue, cycle, group, place)
             return
         decoding = [context for context in self.contexts if context.state == "decoding"]
-        decoding.sort(key=lambda context: (context.start, context.number))
+        # priority rotates by one context every cycle
+        decoding.sort(key=lambda context: (context.number - cycle) % len(self.contexts))
         blocked = None
         for context in decoding:
             if cycle < context.ready:

@@ -45,4 +45,19 @@ package pdec_pkg;
   localparam logic [1:0] N_CODE_512 = 2'd2;
   localparam logic [1:0] N_CODE_NONE = 2'd3;
 
+  // engine operation kinds
+  localparam logic [2:0] OP_ROOT = 3'd0;
+  localparam logic [2:0] OP_BANK1 = 3'd1;
+  localparam logic [2:0] OP_BANK2 = 3'd2;
+  localparam logic [2:0] OP_LEAF2 = 3'd3;
+  localparam logic [2:0] OP_LEAF1 = 3'd4;
+  localparam logic [2:0] OP_DECIDE = 3'd5;
+  localparam logic [2:0] OP_COMB1 = 3'd6;
+  localparam logic [2:0] OP_COMB2 = 3'd7;
+
+  // engine memory organisation
+  localparam int CHUNKS = 16;
+  localparam int PATTERN_LEN = 164;
+  localparam int CRC_BIT_FIRST = 140;
+
 endpackage
