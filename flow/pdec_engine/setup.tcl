@@ -1,0 +1,38 @@
+set block pdec_engine
+set build_dir build/$block
+set sdc_file constraints/pdec_engine_func.sdc
+set extra_libs {}
+
+# outline
+set target_utilization 0.53
+set cell_growth 1.08
+set aspect_ratio 1.5
+set core_margin 1.08
+
+# hold buffers at the memories' inputs: five each, of the platform's hold buffer
+set hold_buffers_per_input 5
+set hold_buffer_master BUFx2_ASAP7_75t_R
+
+# layers
+set signal_layers M1-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set supply_pin_layer M6
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# macros
+set macro_halo 2.0
+set macro_channel 10.0
+set macro_gap 2.16
+
+# scan
+set scan_chains 8
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# placement
+set place_density 0.62
