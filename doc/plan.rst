@@ -253,3 +253,69 @@ Unit                Place       Function
 ==================  ==========  ================================================================
 
 A candidate goes to the engine with the most free contexts, the lower engine number winning a tie, and there to its lowest free context. The beat path from the ingress register to the channel-buffer write is ingress register, dispatch register, mid-spine register, engine input register and the macro write: four cycles against the limit of five.
+
+Size
+----
+
+The first synthesis replaced the estimates of the requirements (run record "Trial synthesis and placement" in runs/):
+
+=========  ==================  ==============  ===========  ======================
+Level      Estimate            Synthesized     Flip-flops   Placed cell area
+=========  ==================  ==============  ===========  ======================
+engine     28,000 cells        69,793 cells    10,367       10,945 um2
+top        15,000 cells        8,763 cells     4,487        2,665 um2
+=========  ==================  ==============  ===========  ======================
+
+The engine's state alone is about 10,400 flip-flops (leaf registers, pointer rows and chunk pointers, chunk registers, syndromes and metrics of four contexts, and the pipeline of eight paths), and the kit's flip-flops have only an inverted output, so most cost two cells. ``LANES`` = 4 would remove a quarter of the lanes, about 5,000 cells, and miss the throughput goal (see Throughput), so it is not taken. The sign-off size bar of the engine is 1.5 x 56,000 cells.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The core is sized from the synthesized netlist as (memories + 1.08 x cells + hold buffers + taps) / 0.53:
+
+- the fourteen memories cover 8,789 um2 (8 x 16.72 x 42, 2 x 8.36 x 33.6, 33.25 x 46.8 and 3 x 8.36 x 42 um),
+- the cells cover 9,546 um2 after synthesis, and the factor 1.08 is the swap to scan flip-flops, 0.073 um2 more for each of 10,367 flip-flops (7.9%),
+- the hold buffers are five BUFx2 on each of the 1,126 memory inputs, 410 um2, because the memories need about 50 ps of hold at every corner,
+- the taps take 0.3% of the core at their 25 um spacing.
+
+The core is 37,020 um2, which at 3:2 gives 235.9 x 157.1 um, and the die 238.0 x 159.3 um with a 1.08 um margin. The eight banks need 4 x (2 x 16.72 + 10) + 3 x 2.16 = 180.2 um of the north edge, so they fit. The floorplan script derives these figures from the netlist on every run.
+
+Inside the engine (R0, ports on the south edge) the eight banks form a row along the north edge as four face-to-face pairs, the left bank of each pair placed MY, so that each pair's pins share one channel of about 10 um above the lanes of its two paths. The crossbar and the lanes fill the band below the banks, with the partial-sum memory in the middle. The two channel-buffer files stand at the west end of the south edge near the ``cin_`` pins, the three survivor memories at the east end near the ``res_`` pins. Memories are placed only R0, MY, MX or R180, which keeps their M4 pins horizontal.
+
+Top
+~~~
+
+The lower row starts 62 um from the west edge, east of the 60 x 60 um keep-out, and holds three engines with two 10 um channels: 62 + 3 x 238.0 + 2 x 10 + margins gives a die 797.5 um wide. The 2:1 outline makes it 398.5 um high, so the spine between the rows is 396.4 - 2 x 159.3 = 77.8 um high. Engines 0 to 2 form the upper row from the west edge, placed R0, and engines 3 to 5 the lower row, placed MX, so that every engine's ports face the spine. Ingress, dispatch and reset are kept to the region above the keep-out, and the merger to the region east of the upper row, by placement regions. The ingress pins and ``clk`` are on the west edge above the keep-out, the egress pins on the east edge. The scan pins are on the east edge, next to the merger and engine 5, because with ``scan_in`` on the west edge one chain missed shift timing by 380 ps.
+
+Clock, reset and scan
+---------------------
+
+``clk`` enters on the west edge just above the keep-out. In each engine the memory clock pins hang on the register tree, not on a tree of their own. The top tree runs along the spine to each engine's clock pin at the middle of its spine edge, and the top registers are balanced to the engines' insertion delay as their timing views give it.
+
+Every flip-flop is a scan flip-flop. Each engine has eight chains, ordered along a Hilbert curve over the die, which keeps the hops short. The kit's scan flip-flops have only an inverted output, so a chain ends in an inverter or a buffer that makes the whole chain non-inverting, and the polarity of each flip-flop is recorded with the chain. Top chain k runs through the top's flip-flops and then chain k of engines 0, 3, 1, 4, 2 and 5. ``scan_en`` reaches every scan enable and clock-gate test enable through a buffer tree and is never registered.
+
+Power
+-----
+
+The engine has M1 and M2 rails, M5 straps and M6 straps of 0.288 um at a 5.4 um pitch, VDD and VSS alternating every 2.7 um and centred on the core, so that an engine placed MX shows the same pins as one placed R0. The M6 straps are the engine's supply pins. The top adds M7 straps of 0.544 um at 10.8 um over everything and an M8 and M9 mesh of 1.6 um straps at 43.2 um, fed on M9 where each net's straps cross, every 86.4 um, as the modem's upper grid would feed it. The M7 straps join the engines' M6 pins. IR drop is judged at SS with 1.2 mW for each memory. The 3% budget is shared as 0.5% inside an engine and 2.5% at the top, because their drops add.
+
+Timing budgets
+--------------
+
+All budgets count from the mean clock arrival at the registers, at SS with 5% OCV, 28 ps setup and 8 ps hold uncertainty. The memories have one typical timing view for every corner, so they carry a 10% derate.
+
+==============  ======================  ========================================================
+Ports           Budget outside          Reason
+==============  ======================  ========================================================
+top ``in_*``    377 ps input            requirements
+``in_ready``    424 ps output           requirements
+top ``out_*``   472 ps output           requirements
+``out_ready``   424 ps input            requirements
+engine inputs   566 ps input, 0 min     60% of the period for the spine and the top's register
+engine outputs  566 ps output, 0 min    the same share on the way out
+==============  ======================  ========================================================
+
+Every input of both levels is driven by a BUFx4 (the spine's repeaters for an engine, the demodulator's output buffers for the top), and every output carries 8 fF, about 40 um of M4 and M5 wire at 0.18 fF/um and one flip-flop input. The minimum delays are 0: the register on the far side of a port is clocked at the mean arrival, and its clock-to-output at FF (about 30 ps) covers the 30 ps that sign-off allows between port registers and the mean arrival. In shift mode every data port has 4 ns, 40% of the 10 ns period. The same engine constraint set serves all six instances, and the flat timing run checks it for the nearest and farthest instances.

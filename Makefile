@@ -1,0 +1,25 @@
+.DEFAULT_GOAL := check
+THREADS ?= 8
+
+include model/model.mk
+include tb/bench.mk
+include tb/engine/engine.mk
+include flow/flow.mk
+include tools/equiv.mk
+
+.PHONY: check check-function check-flow check-equiv sim clean
+
+# the test command: function sign-off, the engine's flow through global placement with its checks,
+# early sign-off of both levels, and equivalence of the placed engine netlist with the RTL
+check: check-function check-flow check-equiv
+
+check-function:
+	signoff run signoff/pdec_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
+	signoff run signoff/pdec_engine.toml --only mutants -j 4 --out build/signoff/ci_engine
+
+check-flow: ci-flow
+
+sim: bench engine-sim
+
+clean:
+	rm -rf build/*
