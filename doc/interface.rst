@@ -116,18 +116,20 @@ When several engines have a packet ready, the merger serves them in round-robin 
 Reset
 -----
 
-``rst_n`` is sampled by a two-flip-flop synchroniser, so both its assertion and its release take effect on clock edges. Every other flip-flop of the design, the handshake outputs included, is reset synchronously from the synchronised reset through a pipeline of the same depth everywhere, so all of them enter and leave reset on the same edges.
+``rst_n`` is sampled by a two-flip-flop synchroniser, so both its assertion and its release take effect on clock edges. Every control flip-flop of the design, the handshake outputs included, is reset synchronously from the synchronised reset through a pipeline of the same depth everywhere, so all of them enter and leave reset on the same edges.
 
-=================================  ==========================================================
-Event                              Cycles after the first rising edge that samples ``rst_n`` low
-=================================  ==========================================================
-``in_ready`` and ``out_valid`` 0   at most 8 (synchroniser 2, reset pipeline 6)
-every flip-flop in reset           same edge as the handshake outputs
-=================================  ==========================================================
+=====================================  =====================================================
+Event                                  Rising edge, counting the first one that samples
+                                       ``rst_n`` at the new level as edge 1
+=====================================  =====================================================
+``in_ready`` and ``out_valid`` fall    edge 7 (synchroniser 2, reset pipeline 4, the flip-flop)
+every control flip-flop in reset       edge 7, the same edge as the handshake outputs
+``in_ready`` rises after release       edge 7, when every engine has left reset
+=====================================  =====================================================
 
-``rst_n`` must stay low for at least 4 cycles of ``clk``. The decoder is then in reset for at least one cycle, which clears every pipeline, handshake and context. A shorter pulse may be missed or taken. Reset drops every candidate in flight and every result not yet taken, and restores the configuration of the Configuration packet section. A beat taken on the last edge before ``in_ready`` falls is dropped.
+``rst_n`` must stay low for at least 4 cycles of ``clk``. One sampled low edge already resets every control flip-flop for one cycle, so the 4 cycles are a margin for the synchroniser. The decoder is then in reset for at least one cycle, which clears every pipeline, handshake and context. A shorter pulse may be missed or taken. Reset drops every candidate in flight and every result not yet taken, and restores the configuration of the Configuration packet section. A beat taken on the last edge before ``in_ready`` falls is dropped.
 
-After ``rst_n`` rises, ``in_ready`` rises within 10 cycles, once every engine has left reset, and the first beat taken then starts a packet. A result word offered before the reset is never offered again. Because no port transfers while the logic behind it is in reset, a neighbour that keeps running sees only ``in_ready`` and ``out_valid`` low.
+After ``rst_n`` rises, ``in_ready`` rises on edge 7 as the table gives, and the first beat taken then starts a packet. Data registers next to a valid bit have no reset. A result word offered before the reset is never offered again. Because no port transfers while the logic behind it is in reset, a neighbour that keeps running sees only ``in_ready`` and ``out_valid`` low.
 
 With ``test_mode`` = 1 the synchroniser is bypassed, so that scan patterns control the reset directly.
 

@@ -228,7 +228,9 @@ Four lanes miss the 2,000-cycle goal, so ``LANES`` stays at 8 although the engin
 End of a candidate
 ~~~~~~~~~~~~~~~~~~
 
-When a context has decided its last bit or terminated early, it queues for ``surv_tb``. That unit chooses the path, walks the survivor words from the last information bit back to the first, maps each decision to its payload position with the interleaving pattern, and hands the status and payload to ``eng_result``. After the result's last word has left the engine, the context returns its credit on ``cin_credit``.
+A context starts decoding in the cycle after its last beat is written. Frozen leaves (stage 4) and information leaves (stage 7) share one update slot, so a frozen decision never issues three cycles after an information decision of another context. A bank g at level 5 and above reads the partial-sum memory at its second issue, the root g at its issue. The next entry of the interleaving pattern is taken when an information decision issues, from one table lookup per cycle shared round robin by the contexts.
+
+When a context has decided its last bit or terminated early, it queues for ``surv_tb``. That unit chooses the path in 8 cycles, walks the survivor words from the last information bit back to the first, one a cycle, maps each decision to its payload position with the interleaving pattern, and hands the status and payload to ``eng_result``. After the result's last word has left the engine, the context returns its credit on ``cin_credit``.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -252,7 +254,7 @@ Unit                Place       Function
 ``top_reset``       west end    reset synchroniser and the reset pipeline
 ==================  ==========  ================================================================
 
-A candidate goes to the engine with the most free contexts, the lower engine number winning a tie, and there to its lowest free context. The beat path from the ingress register to the channel-buffer write is ingress register, dispatch register, mid-spine register, engine input register and the macro write: four cycles against the limit of five.
+A candidate goes to the engine with the most free contexts, the lower engine number winning a tie, and there to its lowest free context. A context counts as busy in the top from its dispatch until its credit has come back through the spine, two edges after ``cin_credit``. ``cin_cfg`` carries the packet type of the first beat on every beat of the packet, so a candidate whose ``in_cfg`` rises still goes to its one engine, and a configuration packet whose ``in_cfg`` falls still goes to all six. ``cin_error`` is set only on the last beat, and ``cin_ctx`` means nothing on configuration beats. A malformed configuration packet is held like a good one, because its beats write the spare table of every engine before ``cin_error`` discards it. The spine has one slice for each engine, with that engine's copy of the candidate bus, its credit, result and result-credit registers and its reset stages, so that each slice is placed next to its engine. The merger's round robin starts with engine 0, and a packet that has started waits for its own engine's next word. The beat path from the ingress register to the channel-buffer write is ingress register, dispatch register, mid-spine register, engine input register and the macro write: four cycles against the limit of five.
 
 Size
 ----

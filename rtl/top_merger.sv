@@ -178,7 +178,7 @@ module top_merger (
   no_offer_in_reset : assert property (@(posedge clk) reset |=> !out_valid);
   output_held : assert property (@(posedge clk) disable iff (reset) out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_last));
   packet_stays_open : assert property (@(posedge clk) disable iff (reset) in_packet && !push |=> in_packet && $stable(last_engine));
-  packet_keeps_engine : assert property (@(posedge clk) disable iff (reset) push && !selected_last |=> in_packet && last_engine == $past(source));
+  packet_from_one_engine : assert property (@(posedge clk) disable iff (reset) in_packet && push |-> source == last_engine);
   skid_behind_main : assert property (@(posedge clk) disable iff (reset) skid_valid |-> out_valid);
 
 endmodule

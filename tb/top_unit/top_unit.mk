@@ -1,5 +1,5 @@
 TOP_UNIT_DIR := build/top/unit
-TOP_UNIT_ENGINE ?= build/top/stub/pdec_engine.sv
+TOP_UNIT_ENGINE ?= tb/top_unit/pdec_engine.sv
 TOP_UNIT_SEED ?= 1
 TOP_UNIT_TESTS := dispatch config malformed merger reset random
 
@@ -17,15 +17,10 @@ TOP_UNIT_RTL := \
 	rtl/pdec_top.sv
 
 # these tests need every context busy before the first result
-TOP_UNIT_ARGS_dispatch := +stub_delay=1500
-TOP_UNIT_ARGS_merger := +stub_delay=1500
+TOP_UNIT_ARGS_dispatch := +model_delay=1500
+TOP_UNIT_ARGS_merger := +model_delay=1500
 
 .PHONY: top-unit-sim top-unit-lint
-
-$(TOP_UNIT_DIR)/top_unit_tb: $(TOP_UNIT_RTL) tb/top_unit/top_unit_tb.sv tb/macros/icg_cell.sv $(TOP_UNIT_ENGINE)
-	verilator --binary --timing --assert -j 4 -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
-		--top-module top_unit_tb --Mdir $(TOP_UNIT_DIR) -o top_unit_tb \
-		$(TOP_UNIT_RTL) tb/macros/icg_cell.sv $(TOP_UNIT_ENGINE) tb/top_unit/top_unit_tb.sv
 
 top-unit-sim: $(TOP_UNIT_DIR)/top_unit_tb
 	@failed=""; \
@@ -47,6 +42,20 @@ top-unit-sim: $(TOP_UNIT_DIR)/top_unit_tb
 	done; \
 	test -z "$$failed"
 
+$(TOP_UNIT_DIR)/top_unit_tb: $(TOP_UNIT_RTL) tb/top_unit/top_unit_tb.sv tb/macros/icg_cell.sv $(TOP_UNIT_ENGINE)
+	verilator --binary --timing --assert -j 4 -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
+		--top-module top_unit_tb --Mdir $(TOP_UNIT_DIR) -o top_unit_tb \
+		$(TOP_UNIT_RTL) tb/macros/icg_cell.sv $(TOP_UNIT_ENGINE) tb/top_unit/top_unit_tb.sv
+
+# lint runs on the whole design with the engine's own RTL, and only the top's files must be clean
+TOP_UNIT_LINT_FILES = rtl/pdec_pkg.sv $(filter-out rtl/pdec_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/macros/*.sv))
+
 top-unit-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module pdec_top \
-		$(TOP_UNIT_RTL) tb/macros/icg_cell.sv $(TOP_UNIT_ENGINE)
+	@mkdir -p $(TOP_UNIT_DIR)
+	@verilator --lint-only -Wall -Wno-fatal --top-module pdec_top $(TOP_UNIT_LINT_FILES) > $(TOP_UNIT_DIR)/lint.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || grep -E "^%(Warning|Error)[^:]*: rtl/(top_|pdec_top)" $(TOP_UNIT_DIR)/lint.log; then \
+		echo "FAIL top lint (exit $$status, $(TOP_UNIT_DIR)/lint.log)"; \
+		exit 1; \
+	fi; \
+	echo "pass top lint"

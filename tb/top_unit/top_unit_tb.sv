@@ -135,6 +135,9 @@ module top_unit_tb;
   int          latency_max = 0;
   int          first_latency_min = NEVER;
   int          hold_seen = 0;
+  int          config_holds = 0;
+  int          config_latency[int];
+  int          queued_packets = 0;
   int          dispatched = 0;
   int          engine_of[int];
   int          ctx_of[int];
@@ -182,6 +185,7 @@ module top_unit_tb;
     int left;
     positions = (beats < 64 ? beats : 64) * 8;
     left = k;
+    queued_packets++;
     for (int b = 0; b < beats; b++) begin
       beat_t beat;
       beat.llr = 48'({$urandom, $urandom});
@@ -209,6 +213,7 @@ module top_unit_tb;
                                      int fall_at = -1, int extra = 0);
     int beats;
     beats = addresses.size() + extra;
+    queued_packets++;
     for (int b = 0; b < beats; b++) begin
       beat_t beat;
       beat.llr = 48'({$urandom, $urandom});
@@ -357,14 +362,19 @@ module top_unit_tb;
       return;
     end
     beat = bus_q.pop_front();
-    if (dut.cin_llr != beat.llr || dut.cin_frozen != beat.frozen || dut.cin_tag != beat.tag || dut.cin_last != beat.last) begin
-      fail($sformatf("bus beat of packet %0d differs from the accepted beat", beat.id));
-    end
-    if (dut.cin_cfg != beat.cfg) begin
-      fail($sformatf("bus beat of packet %0d has cin_cfg %0b, packet type %0b", beat.id, dut.cin_cfg, beat.cfg));
-    end
-    if (dut.cin_error != beat.error) begin
-      fail($sformatf("bus beat of packet %0d has cin_error %0b, expected %0b", beat.id, dut.cin_error, beat.error));
+    for (int e = 0; e < ENGINES; e++) begin
+      if (valid[e]) begin
+        if (dut.cin_llr[e] != beat.llr || dut.cin_frozen[e] != beat.frozen || dut.cin_tag[e] != beat.tag ||
+            dut.cin_last[e] != beat.last) begin
+          fail($sformatf("bus beat of packet %0d differs from the accepted beat at engine %0d", beat.id, e));
+        end
+        if (dut.cin_cfg[e] != beat.cfg) begin
+          fail($sformatf("bus beat of packet %0d has cin_cfg %0b, packet type %0b", beat.id, dut.cin_cfg[e], beat.cfg));
+        end
+        if (dut.cin_error[e] != beat.error) begin
+          fail($sformatf("bus beat of packet %0d has cin_error %0b, expected %0b", beat.id, dut.cin_error[e], beat.error));
+        end
+      end
     end
     if (edge_now - beat.accepted < latency_min) begin
       latency_min = edge_now - beat.accepted;
@@ -378,6 +388,10 @@ module top_unit_tb;
         fail($sformatf("configuration beat to engines %b only", valid));
       end
       if (!bus_open) begin
+        config_latency[beat.id] = edge_now - beat.accepted;
+        if (edge_now - beat.accepted > 3) begin
+          config_holds++;
+        end
         for (int i = 0; i < SLOTS; i++) begin
           if (edge_now < busy_until[i] && slot_table[i] != bus_table) begin
             fail($sformatf("configuration packet %0d overwrites table %0d of busy context %0d", beat.id, slot_table[i], i));
@@ -398,13 +412,15 @@ module top_unit_tb;
     if (!bus_open) begin
       int slot;
       int engine;
+      int ctx;
       engine = $clog2(valid);
+      ctx = int'(dut.cin_ctx[engine]);
       slot = expected_slot(edge_now);
       if (slot < 0) begin
         fail($sformatf("candidate %0d dispatched with every context busy", beat.id));
-      end else if (slot != engine * CONTEXTS + int'(dut.cin_ctx)) begin
+      end else if (slot != engine * CONTEXTS + ctx) begin
         fail($sformatf("candidate %0d went to engine %0d context %0d, expected engine %0d context %0d",
-                       beat.id, engine, dut.cin_ctx, slot / CONTEXTS, slot % CONTEXTS));
+                       beat.id, engine, ctx, slot / CONTEXTS, slot % CONTEXTS));
       end
       if (edge_now - beat.accepted > 3) begin
         hold_seen++;
@@ -412,12 +428,12 @@ module top_unit_tb;
         first_latency_min = edge_now - beat.accepted;
       end
       bus_engine = engine;
-      bus_ctx = int'(dut.cin_ctx);
+      bus_ctx = ctx;
       busy_until[engine * CONTEXTS + bus_ctx] = NEVER;
       slot_table[engine * CONTEXTS + bus_ctx] = bus_table;
       set_engine_of(beat.id, engine, bus_ctx);
       dispatched++;
-    end else if (!valid[bus_engine] || int'(dut.cin_ctx) != bus_ctx) begin
+    end else if (!valid[bus_engine] || int'(dut.cin_ctx[bus_engine]) != bus_ctx) begin
       fail($sformatf("beat of candidate %0d left its context", beat.id));
     end
     bus_open = !beat.last;
@@ -436,6 +452,8 @@ module top_unit_tb;
     end
   endfunction
 
+  // The engine model answers with 1 + tag mod 3 payload words. Each carries the tag, its word index, the
+  // engine and context, and entries 0 and 1 and early termination of the table that the context recorded.
   function automatic void check_packet();
     logic [63:0] head;
     int index;
@@ -548,12 +566,14 @@ module top_unit_tb;
       end
     end
 
-    // every register of the design leaves and enters reset together
+    // every register of the design leaves and enters reset together (unit_rst_n is the engine model's)
     if (edge_count >= check_from_edge) begin
-      logic [9:0] resets;
-      resets = {dut.west_rst_n, dut.u_spine.local_rst_n, dut.u_merger.local_rst_n,
+      logic [13:0] resets;
+      resets = {dut.west_rst_n, dut.u_merger.local_rst_n,
+                dut.u_spine.g_slice[0].local_rst_n, dut.u_spine.g_slice[1].local_rst_n, dut.u_spine.g_slice[2].local_rst_n,
+                dut.u_spine.g_slice[3].local_rst_n, dut.u_spine.g_slice[4].local_rst_n, dut.u_spine.g_slice[5].local_rst_n,
                 dut.u_engine_0.unit_rst_n, dut.u_engine_1.unit_rst_n, dut.u_engine_2.unit_rst_n,
-                dut.u_engine_3.unit_rst_n, dut.u_engine_4.unit_rst_n, dut.u_engine_5.unit_rst_n, dut.west_rst_n};
+                dut.u_engine_3.unit_rst_n, dut.u_engine_4.unit_rst_n, dut.u_engine_5.unit_rst_n};
       if (resets != '0 && resets != '1) begin
         fail($sformatf("reset pipelines disagree: %b", resets));
       end
@@ -667,8 +687,31 @@ module top_unit_tb;
   endfunction
 
   // tests
+  // the engine model maps scan_in to scan_out by this step, so that the order of the chain shows
+  function automatic logic [7:0] scan_stage(logic [7:0] value, int engine);
+    return value * 8'd3 + 8'(engine);
+  endfunction
+
+  task automatic check_scan_order();
+    int order[6] = '{0, 3, 1, 4, 2, 5};
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [7:0] expected;
+      scan_in = 8'($urandom);
+      #0.01;
+      expected = scan_in;
+      foreach (order[i]) begin
+        expected = scan_stage(expected, order[i]);
+      end
+      if (scan_out != expected) begin
+        fail($sformatf("scan_out %h for scan_in %h, expected %h through engines 0, 3, 1, 4, 2, 5", scan_out, scan_in, expected));
+      end
+    end
+    scan_in = '0;
+  endtask
+
   task automatic test_dispatch();
     out_ready_mode = 0;
+    check_scan_order();
     for (int i = 0; i < 40; i++) begin
       int beats;
       beats = (i % 3 == 0) ? 16 : (i % 3 == 1) ? 32 : 64;
@@ -688,6 +731,8 @@ module top_unit_tb;
     int addresses[$];
     logic [15:0] values[$];
     bit enables[$];
+    int malformed_id;
+    int good_id;
     out_ready_mode = 0;
 
     // defaults, then entry 0 and entry 1 alternate between the tables
@@ -726,9 +771,33 @@ module top_unit_tb;
     end
     add_config(addresses, values, enables);
     add_candidate(16, 44, 8'd11);
+
+    // a malformed packet between two good ones must not move the table index
+    add_candidate(16, 40, 8'hC1);
+    add_entry_write(2, 16'h1212, 1'b1);
+    add_candidate(16, 40, 8'd12);
+    add_config(addresses, values, enables, 0, 3);
+    add_entry_write(0, 16'h3434, 1'b1, 600);
+    add_candidate(32, 40, 8'd13);
     drain(60000);
-    if (config_switches != 7) begin
-      fail($sformatf("%0d configuration switches, expected 7", config_switches));
+
+    // neither packet may wait for a context that uses the table in force
+    add_candidate(16, 40, 8'hC2);
+    malformed_id = queued_packets;
+    add_config(addresses, values, enables, 0, 1);
+    good_id = queued_packets;
+    add_entry_write(3, 16'h5656, 1'b1);
+    add_candidate(16, 40, 8'd14);
+    drain(60000);
+    if (config_latency[malformed_id] != 3 || config_latency[good_id] != 3) begin
+      fail($sformatf("configuration packets waited %0d and %0d cycles with no context on the spare table",
+                     config_latency[malformed_id], config_latency[good_id]));
+    end
+    if (config_switches != 10) begin
+      fail($sformatf("%0d configuration switches, expected 10", config_switches));
+    end
+    if (config_holds < 3) begin
+      fail($sformatf("only %0d configuration packets were held", config_holds));
     end
   endtask
 
@@ -843,7 +912,7 @@ module top_unit_tb;
       end
       cycles(400 + 137 * round);
       driver_enable = 1'b0;
-      apply_reset(4 + round % 3);
+      apply_reset(round % 2 == 0 ? 4 + round / 2 : round / 2 + 1);
       send_q = {};
       driver_open = 1'b0;
       gap_left = 0;
@@ -862,12 +931,14 @@ module top_unit_tb;
     #0.2;
     rst_n = 1'b0;
     #0.01;
-    if (dut.west_rst_n || dut.u_spine.local_rst_n || dut.u_merger.local_rst_n || dut.engine_rst_n != '0 || dut.u_engine_3.unit_rst_n) begin
+    if (dut.west_rst_n || dut.u_spine.g_slice[2].local_rst_n || dut.u_merger.local_rst_n || dut.engine_rst_n != '0 ||
+        dut.u_engine_3.unit_rst_n) begin
       fail("test mode does not bypass the reset pipeline");
     end
     rst_n = 1'b1;
     #0.01;
-    if (!dut.west_rst_n || !dut.u_spine.local_rst_n || !dut.u_merger.local_rst_n || dut.engine_rst_n != '1 || !dut.u_engine_3.unit_rst_n) begin
+    if (!dut.west_rst_n || !dut.u_spine.g_slice[2].local_rst_n || !dut.u_merger.local_rst_n || dut.engine_rst_n != '1 ||
+        !dut.u_engine_3.unit_rst_n) begin
       fail("test mode does not release the reset from the pin");
     end
     check_from_edge = edge_count + 20;
@@ -928,7 +999,9 @@ module top_unit_tb;
     config_now = '0;
     rst_n = 1'b0;
     cycles(12);
-    $asserton;
+    if (!$test$plusargs("assertions_off")) begin
+      $asserton;
+    end
     #0.3;
     rst_n = 1'b1;
     while (!in_ready) begin
@@ -948,8 +1021,8 @@ module top_unit_tb;
 
     $display("FIGURE latency_min %0d", latency_min);
     $display("FIGURE latency_max %0d", latency_max);
-    $display("candidates %0d results %0d configuration switches %0d held first beats %0d", dispatched, delivered,
-             config_switches, hold_seen);
+    $display("candidates %0d results %0d configuration switches %0d held candidates %0d held configurations %0d",
+             dispatched, delivered, config_switches, hold_seen, config_holds);
     if (errors == 0) begin
       $display("TOP UNIT PASS test=%s", test_name);
     end else begin
