@@ -6,6 +6,7 @@ include tb/bench.mk
 include tb/engine/engine.mk
 include flow/flow.mk
 include tools/equiv.mk
+include checks/checks.mk
 
 .PHONY: check check-function check-flow check-equiv sim clean
 

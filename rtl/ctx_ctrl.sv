@@ -558,4 +558,11 @@ module ctx_ctrl
   root_reads_both_files : assert property (@(posedge clk) disable iff (reset) !(iss_valid && iss_kind == OP_ROOT) || root_files_differ[sel]);
   second_half_issues : assert property (@(posedge clk) disable iff (reset) !(pair_lock && !iss_valid));
 
+  // decision loop of seven stages: an information decision keeps its context out of issue for six
+  // cycles and lets it issue again in the seventh
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_loop_check
+    info_loop_waits : assert property (@(posedge clk) disable iff (reset) grant[c] |-> !($past(grant[c] && iss_info, 1) || $past(grant[c] && iss_info, 2) || $past(grant[c] && iss_info, 3) || $past(grant[c] && iss_info, 4) || $past(grant[c] && iss_info, 5) || $past(grant[c] && iss_info, 6)));
+    info_loop_ready : assert property (@(posedge clk) disable iff (reset) $past(grant[c] && iss_info, 7) |-> (wait_count[c] == 3'd0));
+  end
+
 endmodule

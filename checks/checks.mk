@@ -1,0 +1,224 @@
+include tools/checks.mk
+
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 4
+CHECKS := slvt_share engine_utilization top_channels ingress_latency decision_loop xcheck scan_shift flat_timing
+
+# databases and netlists; the SLVT share takes each level's final netlist once it exists
+SLVT_ENGINE ?= $(firstword $(wildcard build/pdec_engine/6_final.v) build/pdec_engine/1_synth.v)
+SLVT_TOP ?= $(firstword $(wildcard build/pdec_top/6_final.v) build/pdec_top/1_synth.v)
+ENGINE_PLACED ?= build/pdec_engine/4_place.odb
+TOP_PLACED ?= build/pdec_top/4_place.odb
+ENGINE_SYNTH ?= build/pdec_engine/1_synth.v
+TOP_SYNTH ?= build/pdec_top/1_synth.v
+ENGINE_SCAN_CHAINS ?= build/pdec_engine/scan_chains.tsv
+TOP_SCAN_CHAINS ?= build/pdec_top/scan_chains.tsv
+FLAT_TOP_NETLIST ?= build/pdec_top/6_final.v
+FLAT_ENGINE_NETLIST ?= build/pdec_engine/6_final.v
+FLAT_TOP_SPEF ?= build/pdec_top/6_final.spef
+FLAT_ENGINE_SPEF ?= build/pdec_engine/6_final.spef
+FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF)
+FLAT_ENGINE_SPEF_SS ?= $(FLAT_ENGINE_SPEF)
+FLAT_ENGINE_SPEF_FF ?= $(FLAT_ENGINE_SPEF)
+
+ENGINE_ORDER := u_engine_0,u_engine_3,u_engine_1,u_engine_4,u_engine_2,u_engine_5
+TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/pdec_top.json'))['files']))")
+MACRO_MODELS = $(sort $(wildcard tb/macros/*.sv))
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: checks checks-bad $(CHECKS) flat_timing_placed
+
+# every check runs, then the summary line decides
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for check in $(CHECKS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -f checks/checks.mk $$check || failed=$$((failed + 1)); \
+	  echo "checks: $$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "checks: $$(( $(words $(CHECKS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# share of SLVT cells at each level
+slvt_share:
+	@python3 checks/slvt_share.py pdec_engine=$(SLVT_ENGINE) pdec_top=$(SLVT_TOP)
+
+FLOORPLAN_DIR := $(CHECKS_DIR)/floorplan
+
+# utilization of the placed engine, as the floorplan check measures it
+engine_utilization:
+	@mkdir -p $(FLOORPLAN_DIR)
+	@CHECK_BLOCK=pdec_engine CHECK_DB=$(ENGINE_PLACED) THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) flow/check_floorplan.tcl > $(FLOORPLAN_DIR)/pdec_engine.log 2>&1 || true
+	@python3 checks/utilization.py $(FLOORPLAN_DIR)/pdec_engine.log
+
+# channels of the top: the floorplan check judges those inside a row, the script the gap between the rows
+top_channels:
+	@mkdir -p $(FLOORPLAN_DIR)
+	@CHECK_BLOCK=pdec_top CHECK_DB=$(TOP_PLACED) THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) flow/check_floorplan.tcl > $(FLOORPLAN_DIR)/pdec_top.log 2>&1 || true
+	@CHANNEL_DB=$(TOP_PLACED) CHANNEL_FLOORPLAN_LOG=$(FLOORPLAN_DIR)/pdec_top.log \
+	  $(CHECK_PNR) checks/top_channels.tcl > $(FLOORPLAN_DIR)/channels.log 2>&1; status=$$?; \
+	  grep "^CHECK top_channels " $(FLOORPLAN_DIR)/channels.log || \
+	    echo "CHECK top_channels FAIL cannot run: see $(FLOORPLAN_DIR)/channels.log"; \
+	  test $$status -eq 0
+
+# registers from the top's ingress pins to the channel-buffer write, over both netlists
+ingress_latency:
+	@python3 checks/ingress_latency.py --top $(TOP_SYNTH) --engine $(ENGINE_SYNTH)
+
+# loop assertions in every bench run, a copy with a six-cycle loop that must trip them, and the
+# registers on the loop in the engine's netlist
+LOOP_DIR := $(CHECKS_DIR)/loop
+LOOP_CASES = $(shell sed -n 's/^BENCH_CASES = //p' tb/bench.mk)
+LOOP_RTL = rtl/pdec_pkg.sv $(filter-out rtl/pdec_pkg.sv rtl/ctx_ctrl.sv,$(sort $(wildcard rtl/*.sv))) $(LOOP_DIR)/mutant/rtl/ctx_ctrl.sv
+LOOP_DESIGN_RTL ?=
+
+decision_loop:
+	@rm -rf $(LOOP_DIR)
+	@python3 checks/scratch_copy.py rtl/ctx_ctrl.sv $(LOOP_DIR)/mutant/rtl \
+	  "next_wait = op_info[c] ? 3'd6 : 3'd3;" "next_wait = op_info[c] ? 3'd5 : 3'd3;"
+	@$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(LOOP_DIR)/design \
+	  $(if $(LOOP_DESIGN_RTL),BENCH_RTL="$(LOOP_DESIGN_RTL)") > $(LOOP_DIR)/design.log 2>&1 || true
+	@$(MAKE) --no-print-directory -f tb/bench.mk bench-run TEST=smoke BENCH_DIR=$(LOOP_DIR)/mutant \
+	  BENCH_RTL="$(LOOP_RTL)" > $(LOOP_DIR)/mutant.log 2>&1 || true
+	@python3 checks/decision_loop.py --logs $(LOOP_DIR)/design/logs --cases "$(LOOP_CASES)" \
+	  --mutant-log $(LOOP_DIR)/mutant/logs/smoke.log --rtl rtl/ctx_ctrl.sv rtl/pdec_engine.sv --netlist $(ENGINE_SYNTH)
+
+# four-state run of the top's RTL: no unknown control output once reset has acted
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_RTL ?= $(TOP_RTL)
+XCHECK_SEED ?= 1
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(XCHECK_RTL) $(MACRO_MODELS) tb/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@$(call check_sim,$(XCHECK_DIR)/files.f,$(XCHECK_DIR),xcheck_tb,$(XCHECK_SEED),$(CHECK_SIM_NO_ASSERT)) \
+	  > $(XCHECK_DIR)/sim.log 2>&1; \
+	  python3 checks/sim_verdict.py xcheck $(XCHECK_DIR)/sim.log $$? --marker XCHECK
+
+# scan shift and capture on the placed netlists, with cell models from the kit's Liberty
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_ENGINE_NETLIST ?= $(SCAN_DIR)/pdec_engine.v
+SCAN_TOP_NETLIST ?= $(SCAN_DIR)/pdec_top.v
+SCAN_SEED ?= 1
+SCAN_WORK ?= $(SCAN_DIR)
+SCAN_LEVELS := engine $(if $(wildcard $(TOP_PLACED)),$(if $(wildcard $(TOP_SCAN_CHAINS)),top))
+SCAN_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF AO OA SIMPLE SEQ,$(lastword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
+
+$(SCAN_DIR)/%.v: build/%/4_place.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DB=$< NETLIST_OUT=$@ $(CHECK_PNR) checks/write_netlist.tcl > $(@:.v=.log) 2>&1 || \
+	  { echo "scan: no netlist from $<, see $(@:.v=.log)"; rm -f $@; exit 1; }
+
+# the kit's cells, less the clock gate, whose model is in tb/macros
+$(SCAN_DIR)/cells.v:
+	@mkdir -p $(@D)
+	@TMPDIR=/tmp yosys -q -l $(SCAN_DIR)/cells.log \
+	  -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+scan_shift: $(SCAN_DIR)/cells.v
+	@rm -rf $(SCAN_WORK)/*.verdict $(SCAN_WORK)/engine $(SCAN_WORK)/top
+	@$(MAKE) --no-print-directory -f checks/checks.mk $(SCAN_ENGINE_NETLIST) > /dev/null || true
+	@mkdir -p $(SCAN_WORK)/engine
+	@python3 checks/scan_probes.py --netlist $(SCAN_ENGINE_NETLIST) --top pdec_engine --chains $(ENGINE_SCAN_CHAINS) \
+	  --out $(SCAN_WORK)/engine/scan_device.svh > $(SCAN_WORK)/engine/probes.log 2>&1 && \
+	  printf '%s\n' $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(SCAN_ENGINE_NETLIST) tb/scan_tb.sv > $(SCAN_WORK)/engine/files.f && \
+	  $(call check_sim,$(SCAN_WORK)/engine/files.f,$(SCAN_WORK)/engine,scan_tb,$(SCAN_SEED)) > $(SCAN_WORK)/engine/sim.log 2>&1; \
+	  python3 checks/sim_verdict.py scan_shift $(SCAN_WORK)/engine/sim.log $$? --marker SCAN --verdict $(SCAN_WORK)/engine.verdict || true
+	@if [ "$(filter top,$(SCAN_LEVELS))" = top ]; then \
+	  $(MAKE) --no-print-directory -f checks/checks.mk $(SCAN_TOP_NETLIST) > /dev/null; \
+	  mkdir -p $(SCAN_WORK)/top; \
+	  python3 checks/scan_probes.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_ENGINE_NETLIST) --top pdec_top \
+	    --chains $(TOP_SCAN_CHAINS) --block-chains $(ENGINE_SCAN_CHAINS) --blocks $(ENGINE_ORDER) \
+	    --out $(SCAN_WORK)/top/scan_device.svh > $(SCAN_WORK)/top/probes.log 2>&1 && \
+	  printf '%s\n' $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan_tb.sv > $(SCAN_WORK)/top/files.f && \
+	  $(call check_sim,$(SCAN_WORK)/top/files.f,$(SCAN_WORK)/top,scan_tb,$(SCAN_SEED)) > $(SCAN_WORK)/top/sim.log 2>&1; \
+	  python3 checks/sim_verdict.py scan_shift $(SCAN_WORK)/top/sim.log $$? --marker SCAN --verdict $(SCAN_WORK)/top.verdict || true; \
+	  sed -i 's/^\(PASS\|FAIL\) /\1 top: /' $(SCAN_WORK)/top.verdict; \
+	fi
+	@sed -i 's/^\(PASS\|FAIL\) /\1 engine: /' $(SCAN_WORK)/engine.verdict 2>/dev/null || true
+	@python3 checks/combine.py scan_shift $(SCAN_LEVELS:%=$(SCAN_WORK)/%.verdict)
+
+# flat timing of the final netlists with their parasitics, every mode at SS and FF
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_MODES := func shift
+
+flat_timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.verdict
+	@for mode in $(FLAT_MODES); do \
+	  FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_PARASITICS=spef \
+	  FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
+	  FLAT_ENGINE_SPEF_SS=$(FLAT_ENGINE_SPEF_SS) FLAT_ENGINE_SPEF_FF=$(FLAT_ENGINE_SPEF_FF) \
+	  FLAT_REPORT=$(FLAT_DIR)/$$mode.txt FLAT_VERDICT=$(FLAT_DIR)/$$mode.verdict THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) checks/flat_timing.tcl > $(FLAT_DIR)/$$mode.log 2>&1; \
+	done; \
+	python3 checks/combine.py flat_timing $(FLAT_MODES:%=$(FLAT_DIR)/%.verdict)
+
+# the same on the placed netlists, without parasitics and with ideal clocks, until the routed ones exist
+flat_timing_placed: $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_NETLIST)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/placed_*.verdict
+	@for mode in $(FLAT_MODES); do \
+	  FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(SCAN_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(SCAN_ENGINE_NETLIST) FLAT_PARASITICS=none \
+	  FLAT_REPORT=$(FLAT_DIR)/placed_$$mode.txt FLAT_VERDICT=$(FLAT_DIR)/placed_$$mode.verdict THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) checks/flat_timing.tcl > $(FLAT_DIR)/placed_$$mode.log 2>&1; \
+	done; \
+	python3 checks/combine.py flat_timing_placed $(FLAT_MODES:%=$(FLAT_DIR)/placed_%.verdict)
+
+# every check once on a bad input, which it must refuse
+BAD_DIR := $(CHECKS_DIR)/bad
+BAD_CHECKS := $(CHECKS:%=bad-%)
+expect_fail = $(MAKE) --no-print-directory -f checks/checks.mk $(1) $(2) && \
+  { echo "BAD $(1): passed on a bad input"; exit 1; } || echo "BAD $(1): refused the bad input"
+
+.PHONY: $(BAD_CHECKS)
+
+checks-bad:
+	@mkdir -p $(BAD_DIR)
+	@failed=0; \
+	for check in $(BAD_CHECKS); do \
+	  $(MAKE) --no-print-directory -f checks/checks.mk $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "checks-bad: $$(( $(words $(BAD_CHECKS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+bad-slvt_share:
+	@mkdir -p $(BAD_DIR)
+	@python3 checks/bad_inputs.py slvt $(TOP_SYNTH) $(BAD_DIR)/top_slvt.v
+	@$(call expect_fail,slvt_share,SLVT_TOP=$(BAD_DIR)/top_slvt.v)
+
+bad-engine_utilization:
+	@mkdir -p $(BAD_DIR)
+	@BAD_KIND=sparse BAD_DB=$(ENGINE_PLACED) BAD_OUT=$(BAD_DIR)/engine_sparse.odb \
+	  $(CHECK_PNR) checks/bad_layouts.tcl > $(BAD_DIR)/engine_sparse.log 2>&1
+	@$(call expect_fail,engine_utilization,ENGINE_PLACED=$(BAD_DIR)/engine_sparse.odb FLOORPLAN_DIR=$(BAD_DIR)/floorplan)
+
+bad-top_channels:
+	@mkdir -p $(BAD_DIR)
+	@BAD_KIND=wide_channel BAD_DB=$(TOP_PLACED) BAD_OUT=$(BAD_DIR)/top_wide_channel.odb \
+	  $(CHECK_PNR) checks/bad_layouts.tcl > $(BAD_DIR)/top_wide_channel.log 2>&1
+	@$(call expect_fail,top_channels,TOP_PLACED=$(BAD_DIR)/top_wide_channel.odb FLOORPLAN_DIR=$(BAD_DIR)/floorplan)
+
+bad-ingress_latency:
+	@mkdir -p $(BAD_DIR)
+	@python3 checks/bad_inputs.py extra_register $(ENGINE_SYNTH) $(BAD_DIR)/engine_extra_register.v
+	@$(call expect_fail,ingress_latency,ENGINE_SYNTH=$(BAD_DIR)/engine_extra_register.v)
+
+bad-decision_loop:
+	@$(call expect_fail,decision_loop,LOOP_DIR=$(BAD_DIR)/loop LOOP_DESIGN_RTL="$(subst $(LOOP_DIR),$(BAD_DIR)/loop,$(LOOP_RTL))")
+
+bad-xcheck:
+	@python3 checks/scratch_copy.py rtl/top_ingress.sv $(BAD_DIR)/rtl "skid_valid <= 1'b0;" "skid_valid <= skid_valid;"
+	@$(call expect_fail,xcheck,XCHECK_RTL="$(subst rtl/top_ingress.sv,$(BAD_DIR)/rtl/top_ingress.sv,$(TOP_RTL))" XCHECK_DIR=$(BAD_DIR)/xcheck)
+
+bad-scan_shift: $(SCAN_ENGINE_NETLIST) $(SCAN_DIR)/cells.v
+	@mkdir -p $(BAD_DIR)
+	@python3 checks/bad_inputs.py registered_scan_enable $(SCAN_ENGINE_NETLIST) $(BAD_DIR)/engine_registered_scan_enable.v
+	@$(call expect_fail,scan_shift,SCAN_ENGINE_NETLIST=$(BAD_DIR)/engine_registered_scan_enable.v SCAN_LEVELS=engine SCAN_WORK=$(BAD_DIR)/scan)
+
+bad-flat_timing:
+	@$(call expect_fail,flat_timing,FLAT_TOP_SPEF=$(BAD_DIR)/missing.spef FLAT_ENGINE_SPEF=$(BAD_DIR)/missing.spef FLAT_DIR=$(BAD_DIR)/flat)
