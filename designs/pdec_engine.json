@@ -65,7 +65,10 @@
       "+test=hold_out",
       "+test=malformed +seed=5",
       "+test=early_term +seed=6",
-      "+test=random_mix +seed=7"
+      "+test=random_mix +seed=7",
+      "+test=tables +seed=9",
+      "+test=list +seed=8",
+      "+test=hold_out +test_mode=1"
     ]
   },
   "spec": "doc/plan.rst",

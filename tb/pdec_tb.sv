@@ -24,6 +24,13 @@ module pdec_tb;
 
   localparam int TAIL_CYCLES = 400;
 
+  // the ingress may hold the first beat of a candidate only while all contexts are
+  // busy, and that of a configuration packet only while a context still decodes with
+  // the spare table. A context is freed a few cycles before or after its result
+  // reaches the bench, so a hold is judged with this slack.
+  localparam int SLOTS = 24;
+  localparam int HOLD_SLACK = 32;
+
   typedef enum int {
     READY_RANDOM,
     READY_ALWAYS,
@@ -93,6 +100,7 @@ module pdec_tb;
   int stall_limit = 40000;
   int max_cycles = 400000;
   int hold_quiet = 8000;
+  int test_mode_value = 0;
   int gap_percent = 0;
   ready_mode_t ready_mode = READY_RANDOM;
   bit measure_window = 1'b0;
@@ -110,10 +118,15 @@ module pdec_tb;
   int candidate_first [BEAT_DEPTH];
   bit candidate_complete [BEAT_DEPTH];
   bit beat_opens_candidate [BEAT_DEPTH];
+  bit beat_switches_table [BEAT_DEPTH];
+  bit beat_opens_config [BEAT_DEPTH];
+  int beat_generation [BEAT_DEPTH];
   int beat_packet [BEAT_DEPTH];
 
   // scoreboard
   int in_flight [TAG_COUNT];
+  int in_flight_generation [TAG_COUNT];
+  int table_generation = 0;
   int in_flight_count = 0;
   int receive_packet = -1;
   int receive_index = 0;
@@ -140,6 +153,9 @@ module pdec_tb;
   bit reset_window = 1'b0;
   bit waiting = 1'b0;
   int stall_count = 0;
+  int unexplained_hold = 0;
+  int last_taken = -1;
+  int before_last_taken = -1;
   int ready_burst = 0;
   bit hold_released = 1'b0;
   int unsigned random_state = 32'h1;
@@ -179,6 +195,23 @@ module pdec_tb;
     return ((draw >> 6) % 4) != 0;
   endfunction
 
+  // with in_ready low the ingress holds the last two beats taken, the older one at
+  // its head, and only the first beat of a packet may be held
+  function automatic bit hold_explained();
+    int users;
+    if (before_last_taken < 0)
+      return 1'b1;
+    if (beat_opens_candidate[before_last_taken])
+      return in_flight_count > SLOTS;
+    if (!beat_opens_config[before_last_taken])
+      return 1'b0;
+    users = 0;
+    for (int tag = 0; tag < TAG_COUNT; tag++)
+      if (in_flight[tag] >= 0 && in_flight_generation[tag] < beat_generation[before_last_taken])
+        users = users + 1;
+    return users > 0;
+  endfunction
+
   function automatic int first_in_flight_tag();
     for (int tag = 0; tag < TAG_COUNT; tag++)
       if (in_flight[tag] >= 0)
@@ -195,6 +228,10 @@ module pdec_tb;
     void'($value$plusargs("stall_limit=%d", stall_limit));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("hold_quiet=%d", hold_quiet));
+
+    // scan capture runs the functional logic with the reset stages bypassed
+    if ($value$plusargs("test_mode=%d", test_mode_value))
+      test_mode = 1'(test_mode_value);
 
     random_state = 32'h9e3779b9 ^ (seed * 32'h2545f491);
     if (random_state == 0)
@@ -223,6 +260,8 @@ module pdec_tb;
     bit packet_open;
     bit open_is_candidate;
     bit keep_truncated;
+    bit config_broken;
+    int config_beats;
     int complete_count;
     int packet;
     logic [87:0] fields;
@@ -279,11 +318,16 @@ module pdec_tb;
         fail($sformatf("%s: reserved bits set in beat %0d", beat_file, index));
       beat_packet[index] = -1;
       beat_opens_candidate[index] = 1'b0;
+      beat_switches_table[index] = 1'b0;
+      beat_opens_config[index] = 1'b0;
       if (fields[66])
         packet_open = 1'b0;
       if (!packet_open) begin
         packet_open = 1'b1;
         open_is_candidate = !fields[64];
+        config_broken = 1'b0;
+        config_beats = 0;
+        beat_opens_config[index] = fields[64];
         if (open_is_candidate) begin
           candidate_first[candidate_count] = index;
           candidate_complete[candidate_count] = 1'b0;
@@ -291,9 +335,16 @@ module pdec_tb;
           candidate_count = candidate_count + 1;
         end
       end
+      if (!open_is_candidate) begin
+        config_beats = config_beats + 1;
+        if (!fields[64])
+          config_broken = 1'b1;
+      end
       if (fields[65]) begin
         if (open_is_candidate)
           candidate_complete[candidate_count - 1] = 1'b1;
+        else
+          beat_switches_table[index] = !config_broken && config_beats <= 64;
         packet_open = 1'b0;
       end
     end
@@ -392,6 +443,15 @@ module pdec_tb;
         fail($sformatf("out_data changed from %h to %h while out_ready was low", seen_out_data, out_data));
     end
 
+    // ingress holds
+    if (judging && !reset_busy && !seen_in_ready && !hold_explained())
+      unexplained_hold = unexplained_hold + 1;
+    else
+      unexplained_hold = 0;
+    if (unexplained_hold > HOLD_SLACK)
+      fail($sformatf("in_ready low for %0d cycles holding beat %0d with %0d candidates in flight",
+                     unexplained_hold, before_last_taken, in_flight_count));
+
     // watchdog
     if (in_fire || out_fire || !waiting)
       stall_count = 0;
@@ -482,6 +542,9 @@ module pdec_tb;
 
     reset_window = 1'b0;
     drop_in_flight();
+    table_generation = 0;
+    last_taken = -1;
+    before_last_taken = -1;
     reset_busy = 1'b0;
     judging = 1'b1;
     resets_applied = resets_applied + 1;
@@ -527,11 +590,17 @@ module pdec_tb;
       end while (!in_fire);
       beats_sent = beats_sent + 1;
 
+      before_last_taken = last_taken;
+      last_taken = beat;
+      beat_generation[beat] = table_generation;
       packet = beat_packet[beat];
       if (packet >= 0) begin
         in_flight[packet_tag[packet]] = packet;
+        in_flight_generation[packet_tag[packet]] = table_generation;
         in_flight_count = in_flight_count + 1;
       end
+      if (beat_switches_table[beat])
+        table_generation = table_generation + 1;
 
       // the bus carries junk between beats, which the decoder must ignore
       in_valid = 1'b0;
