@@ -20,14 +20,14 @@ Port timing
 
 Budgets count from the mean clock arrival at the block's registers, at SS, 0.63 V, 100 C:
 
-================  =======================  ===================================
+================  ========================  ===================================
 Ports             Budget outside the block  Meaning
-================  =======================  ===================================
+================  ========================  ===================================
 ``in_*``          377 ps input delay        demodulator launch to block pin
 ``in_ready``      424 ps output delay       block pin to demodulator capture
 ``out_*``         472 ps output delay       block pin to receiver capture
 ``out_ready``     424 ps input delay        receiver launch to block pin
-================  =======================  ===================================
+================  ========================  ===================================
 
 Every output comes straight from a flip-flop and every input goes into one through little logic, so the neighbours see a plain registered interface.
 

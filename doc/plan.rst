@@ -71,9 +71,9 @@ Path metrics and the list
 
 The list always holds eight paths, numbered 0 to 7. Before the first bit, every path has the same empty history, path 0 has metric 0 and paths 1 to 7 have metric 4095. Each path runs the tree above with its own decisions.
 
-At a frozen leaf every path decides u_i = 0, its metric grows by |L_i| if L_i < 0, and the path keeps its number.
+At a frozen leaf every path decides u_i = 0, its metric grows by the magnitude of L_i if L_i < 0, and the path keeps its number.
 
-At an information leaf each path p gives two candidates, c = 2p + u for u = 0 and 1, with metric PM_p + |L_i| when u differs from the hard decision of L_i, and PM_p otherwise. All sums saturate at 4095. Candidate c ranks before candidate d when its metric is smaller, or when the metrics are equal and c < d. The eight candidates of ranks 0 to 7 survive, and the candidate of rank r becomes path r, with the whole history of its parent p = c / 2 and the decision u = c mod 2.
+At an information leaf each path p gives two candidates, c = 2p + u for u = 0 and 1, with metric PM_p plus the magnitude of L_i when u differs from the hard decision of L_i, and PM_p otherwise. All sums saturate at 4095. Candidate c ranks before candidate d when its metric is smaller, or when the metrics are equal and c < d. The eight candidates of ranks 0 to 7 survive, and the candidate of rank r becomes path r, with the whole history of its parent p = c / 2 and the decision u = c mod 2.
 
 Because paths 1 to 7 start at 4095, the list fills with true paths over the first three information bits.
 
