@@ -553,16 +553,24 @@ module ctx_ctrl
   assign s2_byte = s2_word[1:0];
   assign s2_offset = s2_leaf[4:0];
 
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // checks
-  one_grant : assert property (@(posedge clk) disable iff (reset) (grant & (grant - 4'd1)) == 4'd0);
-  root_reads_both_files : assert property (@(posedge clk) disable iff (reset) !(iss_valid && iss_kind == OP_ROOT) || root_files_differ[sel]);
-  second_half_issues : assert property (@(posedge clk) disable iff (reset) !(pair_lock && !iss_valid));
+  one_grant : assert property (@(posedge clk) disable iff (reset || !checks_armed) (grant & (grant - 4'd1)) == 4'd0);
+  root_reads_both_files : assert property (@(posedge clk) disable iff (reset || !checks_armed) !(iss_valid && iss_kind == OP_ROOT) || root_files_differ[sel]);
+  second_half_issues : assert property (@(posedge clk) disable iff (reset || !checks_armed) !(pair_lock && !iss_valid));
 
   // decision loop of seven stages: an information decision keeps its context out of issue for six
   // cycles and lets it issue again in the seventh
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_loop_check
-    info_loop_waits : assert property (@(posedge clk) disable iff (reset) grant[c] |-> !($past(grant[c] && iss_info, 1) || $past(grant[c] && iss_info, 2) || $past(grant[c] && iss_info, 3) || $past(grant[c] && iss_info, 4) || $past(grant[c] && iss_info, 5) || $past(grant[c] && iss_info, 6)));
-    info_loop_ready : assert property (@(posedge clk) disable iff (reset) $past(grant[c] && iss_info, 7) |-> (wait_count[c] == 3'd0));
+    info_loop_waits : assert property (@(posedge clk) disable iff (reset || !checks_armed) grant[c] |-> !($past(grant[c] && iss_info, 1) || $past(grant[c] && iss_info, 2) || $past(grant[c] && iss_info, 3) || $past(grant[c] && iss_info, 4) || $past(grant[c] && iss_info, 5) || $past(grant[c] && iss_info, 6)));
+    info_loop_ready : assert property (@(posedge clk) disable iff (reset || !checks_armed) $past(grant[c] && iss_info, 7) |-> (wait_count[c] == 3'd0));
   end
 
 endmodule

@@ -82,6 +82,14 @@ module eng_result
     end
   end
 
-  credits_bounded : assert property (@(posedge clk) disable iff (reset) credits <= 4'(RES_CREDITS));
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  credits_bounded : assert property (@(posedge clk) disable iff (reset || !checks_armed) credits <= 4'(RES_CREDITS));
 
 endmodule

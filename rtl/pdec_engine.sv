@@ -418,9 +418,17 @@ module pdec_engine
     .free_ctx       (free_ctx)
   );
 
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_ctrl)
+      checks_armed <= 1'b1;
+  end
+
   // an information decision is written back exactly six cycles after its issue, unless a reset came
   // between, and no other write-back of an information decision exists
-  info_update_after_six : assert property (@(posedge clk) disable iff (reset_ctrl) ($past(iss_info, 6) && !$past(reset_ctrl, 1) && !$past(reset_ctrl, 2) && !$past(reset_ctrl, 3) && !$past(reset_ctrl, 4) && !$past(reset_ctrl, 5)) |-> (upd_info && upd_ctx == $past(iss_ctx, 6)));
-  info_update_has_issue : assert property (@(posedge clk) disable iff (reset_ctrl) upd_info |-> $past(iss_info, 6));
+  info_update_after_six : assert property (@(posedge clk) disable iff (reset_ctrl || !checks_armed) ($past(iss_info, 6) && !$past(reset_ctrl, 1) && !$past(reset_ctrl, 2) && !$past(reset_ctrl, 3) && !$past(reset_ctrl, 4) && !$past(reset_ctrl, 5)) |-> (upd_info && upd_ctx == $past(iss_ctx, 6)));
+  info_update_has_issue : assert property (@(posedge clk) disable iff (reset_ctrl || !checks_armed) upd_info |-> $past(iss_info, 6));
 
 endmodule

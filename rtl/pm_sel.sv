@@ -209,6 +209,14 @@ module pm_sel
     assign metric[c] = metric_q;
   end
 
-  one_leaf_update : assert property (@(posedge clk) disable iff (reset) !(frozen_now && s7_valid));
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  one_leaf_update : assert property (@(posedge clk) disable iff (reset || !checks_armed) !(frozen_now && s7_valid));
 
 endmodule

@@ -236,6 +236,14 @@ module psum
     .rdata (mem_rdata)
   );
 
-  one_port_use : assert property (@(posedge clk) disable iff (reset) {1'b0, psum_ren} + {1'b0, comb_we} + {1'b0, chunk_we} <= 2'd1);
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  one_port_use : assert property (@(posedge clk) disable iff (reset || !checks_armed) {1'b0, psum_ren} + {1'b0, comb_we} + {1'b0, chunk_we} <= 2'd1);
 
 endmodule

@@ -186,6 +186,14 @@ module ptr_xbar
     end
   end
 
-  no_read_during_write : assert property (@(posedge clk) disable iff (reset) !(bank_ren && bank_we));
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  no_read_during_write : assert property (@(posedge clk) disable iff (reset || !checks_armed) !(bank_ren && bank_we));
 
 endmodule

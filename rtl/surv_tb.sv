@@ -307,6 +307,14 @@ module surv_tb
     .rdata (surv_rdata[2])
   );
 
-  queue_room : assert property (@(posedge clk) disable iff (reset) !(fin_valid && queue_count == 3'd4));
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  queue_room : assert property (@(posedge clk) disable iff (reset || !checks_armed) !(fin_valid && queue_count == 3'd4));
 
 endmodule

@@ -224,11 +224,19 @@ module top_dispatch (
 
   assign bus_candidate = (bus_valid != '0) & ~bus_cfg;
 
-  first_beat_to_free_slot : assert property (@(posedge clk) disable iff (reset) dispatch_first |-> (choice & busy) == '0 && $onehot(choice));
-  later_beat_to_own_slot : assert property (@(posedge clk) disable iff (reset) beat_valid && !beat_first && !beat_cfg |-> packet_slot_busy);
-  credit_for_busy_slot : assert property (@(posedge clk) disable iff (reset) (slot_clear & ~busy) == '0);
-  candidate_to_one_engine : assert property (@(posedge clk) disable iff (reset) bus_candidate |-> $onehot(bus_valid));
-  configuration_to_all : assert property (@(posedge clk) disable iff (reset) (bus_valid != '0) && bus_cfg |-> (&bus_valid));
-  one_packet_on_bus : assert property (@(posedge clk) disable iff (reset) $past(bus_candidate && !bus_last) && (bus_valid != '0) |-> !bus_cfg && bus_valid == $past(bus_valid) && bus_ctx == $past(bus_ctx));
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  first_beat_to_free_slot : assert property (@(posedge clk) disable iff (reset || !checks_armed) dispatch_first |-> (choice & busy) == '0 && $onehot(choice));
+  later_beat_to_own_slot : assert property (@(posedge clk) disable iff (reset || !checks_armed) beat_valid && !beat_first && !beat_cfg |-> packet_slot_busy);
+  credit_for_busy_slot : assert property (@(posedge clk) disable iff (reset || !checks_armed) (slot_clear & ~busy) == '0);
+  candidate_to_one_engine : assert property (@(posedge clk) disable iff (reset || !checks_armed) bus_candidate |-> $onehot(bus_valid));
+  configuration_to_all : assert property (@(posedge clk) disable iff (reset || !checks_armed) (bus_valid != '0) && bus_cfg |-> (&bus_valid));
+  one_packet_on_bus : assert property (@(posedge clk) disable iff (reset || !checks_armed) $past(bus_candidate && !bus_last) && (bus_valid != '0) |-> !bus_cfg && bus_valid == $past(bus_valid) && bus_ctx == $past(bus_ctx));
 
 endmodule

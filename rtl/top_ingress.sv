@@ -190,9 +190,17 @@ module top_ingress (
   assign beat_frozen = head_frozen;
   assign beat_tag = head_tag;
 
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // assertions
   no_accept_in_reset : assert property (@(posedge clk) reset |=> !in_ready);
-  ready_only_with_room : assert property (@(posedge clk) disable iff (reset) in_ready |-> !skid_valid);
-  skid_behind_head : assert property (@(posedge clk) disable iff (reset) skid_valid |-> head_valid);
+  ready_only_with_room : assert property (@(posedge clk) disable iff (reset || !checks_armed) in_ready |-> !skid_valid);
+  skid_behind_head : assert property (@(posedge clk) disable iff (reset || !checks_armed) skid_valid |-> head_valid);
 
 endmodule

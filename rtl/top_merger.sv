@@ -174,11 +174,19 @@ module top_merger (
     skid_last <= selected_last;
   end
 
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // assertions
   no_offer_in_reset : assert property (@(posedge clk) reset |=> !out_valid);
-  output_held : assert property (@(posedge clk) disable iff (reset) out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_last));
-  packet_stays_open : assert property (@(posedge clk) disable iff (reset) in_packet && !push |=> in_packet && $stable(last_engine));
-  packet_from_one_engine : assert property (@(posedge clk) disable iff (reset) in_packet && push |-> source == last_engine);
-  skid_behind_main : assert property (@(posedge clk) disable iff (reset) skid_valid |-> out_valid);
+  output_held : assert property (@(posedge clk) disable iff (reset || !checks_armed) out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_last));
+  packet_stays_open : assert property (@(posedge clk) disable iff (reset || !checks_armed) in_packet && !push |=> in_packet && $stable(last_engine));
+  packet_from_one_engine : assert property (@(posedge clk) disable iff (reset || !checks_armed) in_packet && push |-> source == last_engine);
+  skid_behind_main : assert property (@(posedge clk) disable iff (reset || !checks_armed) skid_valid |-> out_valid);
 
 endmodule

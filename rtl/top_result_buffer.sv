@@ -70,8 +70,16 @@ module top_result_buffer (
   assign read_data = entry_data[read_ptr];
   assign read_last = entry_last[read_ptr];
 
+  // assertions hold from the first reset on, because gate simulation starts from random register values
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // assertions
-  no_overflow : assert property (@(posedge clk) disable iff (reset) write |-> count < (PTR_W+1)'(DEPTH));
-  no_underflow : assert property (@(posedge clk) disable iff (reset) read |-> read_valid);
+  no_overflow : assert property (@(posedge clk) disable iff (reset || !checks_armed) write |-> count < (PTR_W+1)'(DEPTH));
+  no_underflow : assert property (@(posedge clk) disable iff (reset || !checks_armed) read |-> read_valid);
 
 endmodule
