@@ -19,24 +19,31 @@ CONFIG_TAG = 0xFF
 # the decoder takes to return its credit
 SPACING = {128: 2000, 256: 4000, 512: 7500}
 SPACING_FIRST = 200
-LIST_SNR = (-1.5, 1.0)
 HOLD_SETTLE = 2500
+
+# list case: SNR range and draws of the low-SNR candidates, leaves and SNR of the tied
+# ones, idle cycles that empty the decoder before a burst
+LIST_SNR = (-1.5, 1.0)
+LIST_DRAWS = 16
 TIED_LEAVES = [5, 6, 7]
 TIED_SNR = 2.0
+TIED_BURSTS = 4
 FADED_LEVEL = 2
 FADED_DRAWS = 6
 EXPOSURE_DRAWS = 8
 EXPOSURE_SEARCH = 400
+TRACE_GAP = 3000
+BURST_GAP = 2000
+
+# Idle cycles between the two K = 164 batches of the list case. The end of the first
+# traceback meets a survivor write for offsets of about 2204 to 2218 cycles, so the
+# value sits in the middle of that window.
+TRACE_OFFSET = 2212
 
 # (engine, context) of the first N = 512 burst: the position, chunk and kind of slot
 # that its candidate must expose, and its K, for pointer faults that need one place
 EXPOSURE_TARGETS = {(3, 1): (3, 8, "odd", 164), (4, 0): (5, 2, "moved", 164),
-                    (0, 3): (None, 6, "write", 164)}
-TIED_BURSTS = 4
-TRACE_OFFSET = 2212
-TRACE_GAP = 3000
-BURST_GAP = 2000
-LIST_DRAWS = 16
+                    (0, 3): (None, 6, "write", 164), (0, 1): (None, 1, "moved", 164)}
 
 
 def entry_write(entry, rnti, enabled=1):
@@ -98,11 +105,11 @@ class Stream:
         return self.candidate_count() - 1
 
     # the candidate of several noisy draws whose chosen path moves most through the list
-    def listed_candidate(self, size, k_total, tag, rnti, config, draws, idle=0, snr_range=LIST_SNR):
+    def listed_candidate(self, size, k_total, tag, rnti, config, draws, idle=0):
         frozen = pdec_code.pw_frozen(size, k_total)
         best = None
         for _ in range(draws):
-            snr = float(self.rng.uniform(*snr_range))
+            snr = float(self.rng.uniform(*LIST_SNR))
             payload = [int(bit) for bit in self.rng.integers(0, 2, k_total - 24)]
             x_bits = pdec_code.encode(payload, rnti, frozen)
             llr = pdec_code.awgn_llrs(x_bits, snr + 10 * np.log10(k_total / size), self.rng)
@@ -130,7 +137,7 @@ class Stream:
             result = pdec_model.decode(llr, frozen, config, trace)
             if not result.crc_ok:
                 continue
-            exposures = chunk_exposures(size, frozen, trace, result.path)
+            exposures = chunk_exposures(size, trace, result.path)
             if wanted and not any(wanted[0] in (None, found[1]) and found[2] == wanted[1]
                                   and exposure_kind(found, wanted[2]) for found in exposures):
                 continue
@@ -317,15 +324,14 @@ def list_score(llr, frozen, config):
 # path reads. One of kind "write" is a write with no copy beside it that moves the
 # chosen path's pointer from `slot` to its own position before a read, where `slot`
 # holds other contents, so a write that leaves the pointer alone shows.
-def chunk_exposures(size, frozen, trace, chosen):
+def chunk_exposures(size, trace, chosen):
     info_at = {leaf: index for index, leaf in enumerate(trace.leaves)}
     history = [[0] * size for _ in range(8)]
     pointer = [[None] * 16 for _ in range(8)]
     content = [[None] * 16 for _ in range(8)]
+    written = [None] * 16
     copies = []
     reads = []
-
-    written = [None] * 16
     writes = []
 
     def write(chunk, first, last, time, beside_copy):
@@ -738,6 +744,10 @@ def case_malformed():
     stream.outcome(index, "crc_ok", 0)
     stream.differs_with(index, base, "the 64-beat packet taking effect")
     good(512, 164)
+
+    # 130 beats, past the engine's beat count, which stops at 127
+    malformed(beats_of(512, 100, 0x49) + beats_of(512, 100, 0x49) + beats_of(128, 56, 0x49)[:2])
+    good()
     return stream
 
 
@@ -840,14 +850,13 @@ def case_tables():
     # rounds of candidates between the packets. Every result differs under the
     # configurations before and after its own, so a context that reads the other
     # table, or a packet that overwrites a table still in use, shows in the results.
-    # Round sizes of 23, 24, 20 and 24 let the first and third packet pass busy
-    # contexts at once and make the second and fourth wait for the last of a round.
+    # Round sizes of 23, 24, 20 and 24 make the second and third packet pass busy
+    # contexts at once and the fourth wait for the last candidates of the second round.
     kinds = [[r_a, r_b, None], [r_c, r_a, None], [r_b, r_c, None], [r_d, r_b, None]]
     sizes = [23, 24, 20, 24]
     tag = 0
     for round_index in range(4):
         stream.config(packets[round_index])
-        own = configs[round_index + 1]
         neighbours = [configs[round_index]] if round_index > 0 else []
         if round_index < 3:
             neighbours.append(configs[round_index + 2])
@@ -962,8 +971,9 @@ CASES = [
     ("tables", case_tables, "four rounds of candidates that fill the contexts, a "
                             "configuration packet before each, so both tables are in use and "
                             "every result depends on its own table"),
-    ("list", case_list, "48 candidates at low SNR, each the draw whose chosen path moved most "
-                        "through the list, N = 512 in every context first"),
+    ("list", case_list, "a traceback end that meets a survivor write, bursts that put the "
+                        "passing path at every list position in every context, N = 512 "
+                        "bursts at low SNR and with a faded start, early termination on"),
 ]
 
 

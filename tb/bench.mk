@@ -7,7 +7,7 @@ BENCH_PERIOD_NS ?= 0.943
 BENCH_PLUSARGS ?=
 
 # one run for each case
-BENCH_CASES = smoke workload mixed_n cfg_change reset_mid hold_out malformed early_term random_mix tables list hold_out_scan
+BENCH_CASES = smoke workload mixed_n cfg_change reset_mid hold_out malformed early_term random_mix tables list hold_scan
 BENCH_ARGS_smoke = +test=smoke +seed=1
 BENCH_ARGS_workload = +test=workload
 BENCH_ARGS_mixed_n = +test=mixed_n +seed=2
@@ -19,7 +19,7 @@ BENCH_ARGS_early_term = +test=early_term +seed=6
 BENCH_ARGS_random_mix = +test=random_mix +seed=7
 BENCH_ARGS_tables = +test=tables +seed=9
 BENCH_ARGS_list = +test=list +seed=8
-BENCH_ARGS_hold_out_scan = +test=hold_out +test_mode=1
+BENCH_ARGS_hold_scan = +test=hold_out +test_mode=1
 
 .PHONY: bench bench-build bench-run
 

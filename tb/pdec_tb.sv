@@ -30,6 +30,7 @@ module pdec_tb;
   // reaches the bench, so a hold is judged with this slack.
   localparam int SLOTS = 24;
   localparam int HOLD_SLACK = 32;
+  localparam int CONFIG_BEATS_MAX = 64;
 
   typedef enum int {
     READY_RANDOM,
@@ -344,7 +345,7 @@ module pdec_tb;
         if (open_is_candidate)
           candidate_complete[candidate_count - 1] = 1'b1;
         else
-          beat_switches_table[index] = !config_broken && config_beats <= 64;
+          beat_switches_table[index] = !config_broken && config_beats <= CONFIG_BEATS_MAX;
         packet_open = 1'b0;
       end
     end
