@@ -1,3 +1,19 @@
+# names: netlist readers refuse a net that bears an instance's name
+set block_db [ord::get_db_block]
+set instance_names [dict create]
+foreach inst [$block_db getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set clashes {}
+foreach net [$block_db getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] nets bear the name of an instance, such as [lindex $clashes 0]"
+}
+
 # unconstrained endpoints, ports without delays, unclocked registers, loops
 check_setup -verbose > $report_dir/${stage}_check_setup.txt
 if {[file size $report_dir/${stage}_check_setup.txt] > 0} {

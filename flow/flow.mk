@@ -8,21 +8,25 @@ IMAGES := doc/images
 DESIGNS ?= designs
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGNS)/$(1).json'))['files']))")
 
-# what the top takes from the engine, placed and with its clock tree
+# what the top takes from the engine, routed
 blackboxes_pdec_engine :=
 blackboxes_pdec_top := pdec_engine
 extra_libs_pdec_engine :=
-extra_libs_pdec_top := $(ENGINE_VIEWS)/pdec_engine_SS.lib
+extra_libs_pdec_top := $(ENGINE_VIEWS)/pdec_engine_SS.lib $(ENGINE_VIEWS)/pdec_engine_FF.lib
 extra_lefs_pdec_engine :=
 extra_lefs_pdec_top := $(ENGINE_VIEWS)/pdec_engine.lef
+extra_gds_pdec_engine :=
+extra_gds_pdec_top := build/pdec_engine/6_final.gds
 picture_pdec_engine := $(IMAGES)/engine_placed.png
 picture_pdec_top := $(IMAGES)/top_placed.png
+routed_picture_pdec_engine := $(IMAGES)/engine_routed.png
+routed_picture_pdec_top := $(IMAGES)/top_routed.png
 resolution_engine := 0.15
 resolution_top := 0.25
 
 # inputs of each stage; a stage runs again when their content changes, whatever their dates
-common_inputs = flow/libraries.tcl flow/load.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
-  $(extra_libs_$(1)) $(extra_lefs_$(1))
+common_inputs = flow/libraries.tcl flow/load.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+  $(wildcard flow/$(1)/groups.tcl) $(wildcard flow/$(1)/taps.tcl) $(extra_libs_$(1)) $(extra_lefs_$(1))
 synth_inputs = $(DESIGNS)/$(1).json $(call design_files,$(1)) tools/synth.tcl flow/libraries.tcl \
   constraints/$(1)_func.sdc $(extra_libs_$(1))
 floorplan_inputs = build/$(1)/1_synth.v $(call common_inputs,$(1)) flow/macros.tcl flow/scan_swap.tcl \
@@ -32,9 +36,16 @@ gplace_inputs = build/$(1)/2_floorplan.odb $(call common_inputs,$(1)) flow/$(1)/
 place_inputs = build/$(1)/3_gplace.odb $(call common_inputs,$(1)) flow/$(1)/place.tcl \
   flow/design_checks.tcl flow/report_timing.tcl
 clock_inputs = build/$(1)/4_place.odb $(call common_inputs,$(1)) flow/$(1)/clock.tcl $(FLOW_HOOKS)/clock.tcl \
-  flow/design_checks.tcl flow/report_timing.tcl
-views_inputs = build/$(1)/5_clock.odb $(call common_inputs,$(1)) flow/views.tcl
+  flow/design_checks.tcl flow/report_timing.tcl flow/clock_report.tcl
+route_inputs = $(call common_inputs,$(1)) flow/$(1)/route.tcl $(wildcard flow/$(1)/upper_layers.tcl) \
+  flow/design_checks.tcl flow/report_timing.tcl flow/clock_report.tcl
+groute_inputs = build/$(1)/5_clock.odb $(call route_inputs,$(1))
+droute_inputs = build/$(1)/6_1_groute.odb $(call route_inputs,$(1))
+final_inputs = build/$(1)/6_2_droute.odb $(call route_inputs,$(1))
+gds_inputs = build/$(1)/6_final.def flow/gds.py flow/libraries.tcl $(extra_lefs_$(1)) $(extra_gds_$(1))
+views_inputs = build/$(1)/6_final.odb $(call common_inputs,$(1)) flow/views.tcl
 picture_inputs = build/$(1)/4_place.def flow/libraries.tcl flow/picture.tcl $(extra_lefs_$(1))
+routed_picture_inputs = build/$(1)/6_final.def flow/libraries.tcl flow/picture.tcl $(extra_lefs_$(1))
 
 define content_hash
 	@mkdir -p $(@D)/logs
@@ -55,7 +66,7 @@ endef
 
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: FORCE synth floorplan gplace place clock picture views check-floorplan early ci-flow
+.PHONY: FORCE synth floorplan gplace place clock groute droute route gds picture routed-picture views signoff check-floorplan early ci-flow
 
 build/%/synth.sha: FORCE $$(extra_libs_$$*)
 	$(call content_hash,$(call synth_inputs,$*))
@@ -67,10 +78,20 @@ build/%/place.sha: FORCE build/%/3_gplace.odb
 	$(call content_hash,$(call place_inputs,$*))
 build/%/clock.sha: FORCE build/%/4_place.odb
 	$(call content_hash,$(call clock_inputs,$*))
-build/%/views.sha: FORCE build/%/5_clock.odb
+build/%/views.sha: FORCE build/%/6_final.odb
 	$(call content_hash,$(call views_inputs,$*))
 build/%/picture.sha: FORCE build/%/4_place.def $$(extra_lefs_$$*)
 	$(call content_hash,$(call picture_inputs,$*))
+build/%/groute.sha: FORCE build/%/5_clock.odb
+	$(call content_hash,$(call groute_inputs,$*))
+build/%/droute.sha: FORCE build/%/6_1_groute.odb
+	$(call content_hash,$(call droute_inputs,$*))
+build/%/final.sha: FORCE build/%/6_2_droute.odb
+	$(call content_hash,$(call final_inputs,$*))
+build/%/gds.sha: FORCE build/%/6_final.def $$(extra_lefs_$$*) $$(extra_gds_$$*)
+	$(call content_hash,$(call gds_inputs,$*))
+build/%/routed_picture.sha: FORCE build/%/6_final.def $$(extra_lefs_$$*)
+	$(call content_hash,$(call routed_picture_inputs,$*))
 
 build/%/1_synth.v: build/%/synth.sha
 	$(call run_stage,SYNTH_TOP=$* SYNTH_OUT_DIR=build/$* SYNTH_SDC=constraints/$*_func.sdc THREADS=$(THREADS) \
@@ -93,18 +114,38 @@ build/%/5_clock.odb: build/%/clock.sha
 	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR_RUN) flow/$*/clock.tcl,clock,$*)
 	@cat build/$*/reports/clock_wns.txt build/$*/reports/clock_tns.txt build/$*/reports/clock_hold.txt
 
+build/%/6_1_groute.odb: build/%/groute.sha
+	$(call run_stage,THREADS=$(THREADS) ROUTE_STEP=global $(PNR_RUN) flow/$*/route.tcl,groute,$*)
+	@cat build/$*/reports/groute_corners.txt
+
+build/%/6_2_droute.odb: build/%/droute.sha
+	$(call run_stage,THREADS=$(THREADS) ROUTE_STEP=detailed $(PNR_RUN) flow/$*/route.tcl,droute,$*)
+
+build/%/6_final.odb: build/%/final.sha
+	$(call run_stage,THREADS=$(THREADS) ROUTE_STEP=final $(PNR_RUN) flow/$*/route.tcl,final,$*)
+	@cat build/$*/reports/final_corners.txt
+
+# the layout with the cells' own drawings, merged by KLayout
+build/%/6_final.gds: build/%/gds.sha
+	$(call run_stage,GDS_TOP=$* GDS_DEF=build/$*/6_final.def GDS_LEFS="$(extra_lefs_$*)" GDS_CELLS="$(extra_gds_$*)" \
+	  GDS_OUT=$@ klayout -zz -r flow/gds.py,gds,$*)
+
+build/%/6_final.def: build/%/6_final.odb
+	@test -e $@
+build/%/6_final.v: build/%/6_final.odb
+	@test -e $@
 build/%/3_gplace.def: build/%/3_gplace.odb
 	@test -e $@
 build/%/4_place.def: build/%/4_place.odb
 	@test -e $@
 
-# timing views of the engine with its clock tree, one corner a session
+# timing views and abstract of the routed engine, one corner a session
 $(ENGINE_VIEWS)/pdec_engine_SS.lib: build/pdec_engine/views.sha
 	@mkdir -p $(ENGINE_VIEWS)
 	$(call run_stage,THREADS=$(THREADS) VIEW_CORNER=FF $(PNR_RUN) flow/views.tcl,views_FF,pdec_engine,$(ENGINE_VIEWS)/pdec_engine_FF.lib)
 	$(call run_stage,THREADS=$(THREADS) VIEW_CORNER=TT $(PNR_RUN) flow/views.tcl,views_TT,pdec_engine,$(ENGINE_VIEWS)/pdec_engine_TT.lib)
 	$(call run_stage,THREADS=$(THREADS) VIEW_CORNER=SS $(PNR_RUN) flow/views.tcl,views_SS,pdec_engine)
-$(ENGINE_VIEWS)/pdec_engine.lef: $(ENGINE_VIEWS)/pdec_engine_SS.lib
+$(ENGINE_VIEWS)/pdec_engine.lef $(ENGINE_VIEWS)/pdec_engine_TT.lib $(ENGINE_VIEWS)/pdec_engine_FF.lib: $(ENGINE_VIEWS)/pdec_engine_SS.lib
 	@test -e $@
 
 $(IMAGES)/%_placed.png: build/pdec_$$*/picture.sha
@@ -112,14 +153,34 @@ $(IMAGES)/%_placed.png: build/pdec_$$*/picture.sha
 	PICTURE_DEF=build/pdec_$*/4_place.def PICTURE_LEFS="$(extra_lefs_pdec_$*)" PICTURE_FILE=$@ PICTURE_RESOLUTION=$(resolution_$*) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/pdec_$*/logs/picture.log 2>&1
 	@test -e $@
+$(IMAGES)/%_routed.png: build/pdec_$$*/routed_picture.sha
+	@mkdir -p $(IMAGES)
+	PICTURE_DEF=build/pdec_$*/6_final.def PICTURE_LEFS="$(extra_lefs_pdec_$*)" PICTURE_FILE=$@ PICTURE_RESOLUTION=$(resolution_$*) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/pdec_$*/logs/routed_picture.log 2>&1
+	@test -e $@
 
 synth: build/$(BLOCK)/1_synth.v
 floorplan: build/$(BLOCK)/2_floorplan.odb
 gplace: build/$(BLOCK)/3_gplace.odb
 place: build/$(BLOCK)/4_place.odb
 clock: build/$(BLOCK)/5_clock.odb
+groute: build/$(BLOCK)/6_1_groute.odb
+droute: build/$(BLOCK)/6_2_droute.odb
+route: build/$(BLOCK)/6_final.odb
+gds: build/$(BLOCK)/6_final.gds
 views: $(ENGINE_VIEWS)/pdec_engine_SS.lib
 picture: $(picture_$(BLOCK))
+routed-picture: $(routed_picture_$(BLOCK))
+
+# every level from its sources to GDS, the engine first, then a whole sign-off run of each in the
+# same order, since the top's run reads the engine's; SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Outside CI: a whole run takes half an hour and up to 36 GB a level.
+SIGNOFF_ARGS ?=
+signoff: build/pdec_engine/6_final.gds $(ENGINE_VIEWS)/pdec_engine_SS.lib build/pdec_top/6_final.gds
+	status=0; \
+	signoff run signoff/pdec_engine.toml -j $(THREADS) --out build/signoff/pdec_engine $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/pdec_top.toml -j $(THREADS) --out build/signoff/pdec_top $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 check-floorplan: build/$(BLOCK)/4_place.odb
 	CHECK_BLOCK=$(BLOCK) CHECK_DB=$< $(PNR_RUN) flow/check_floorplan.tcl

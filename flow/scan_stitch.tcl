@@ -128,7 +128,7 @@ while {[llength $loads] > $scan_enable_fanout} {
   for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_fanout} {
     set group [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
     set name "scan_enable_${level}_[expr {$first / $scan_enable_fanout}]"
-    set buffer [add_cell $scan_enable_buffer $name [lindex $group [expr {[llength $group] / 2}]]]
+    set buffer [add_cell $scan_enable_buffer ${name}_buffer [lindex $group [expr {[llength $group] / 2}]]]
     set net [new_net $name]
     [$buffer findITerm Y] connect $net
     foreach inst $group {

@@ -10,7 +10,7 @@ foreach lef $lef_files {
 foreach lib [corner_libraries $corner] {
   read_liberty $lib
 }
-read_db $build_dir/5_clock.odb
+read_db $build_dir/6_final.odb
 
 # the functional constraints without boundary drivers and derates: the top puts its own drivers
 # on the engine's pins and derates the view's arcs, so neither may count twice
@@ -22,11 +22,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $view_dir/pdec_engine_view.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 write_timing_model -library_name pdec_engine_$corner $view_dir/pdec_engine_$corner.lib
 if {$corner eq "SS"} {

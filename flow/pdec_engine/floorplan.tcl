@@ -98,6 +98,15 @@ foreach {number inst} $banks {
   }
 }
 
+# the channels between the banks of a pair stay free of logic, whose wires would crowd the
+# channels' mouths
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x [expr {$core_lx + $pair * ($pair_width + $pair_gap) + $bank_width}]
+  set box [list $x [expr {$core_ly + $bank_y}] [expr {$x + $macro_channel}] [expr {$core_ly + $core_height}]]
+  set blockage [odb::dbBlockage_create $block_db {*}[lmap value $box {expr {round($value * $dbu)}}]]
+  $blockage setSoft
+}
+
 # channel buffers: stacked on the west edge, pins facing east toward the cin_ ports
 set channels [find_macros fakeregfile_128x64 {(?:^|\.)u_chan_(\d+)(?:\.|$)}]
 lassign [macro_size fakeregfile_128x64] channel_width channel_height
@@ -124,7 +133,21 @@ foreach {number inst} $survivors {
 # partial sums: under the bank row, pins facing west into the lanes
 set psum [lindex [find_macros fakeram7_64x256 {(?:^|\.)u_psum()(?:\.|$)}] 1]
 lassign [macro_size fakeram7_64x256] psum_width psum_height
-put_macro $psum [expr {0.55 * $core_width}] [expr {$bank_y - 4 * $macro_halo - $psum_height}] R0
+set psum_x [expr {0.55 * $core_width}]
+set psum_y [expr {$bank_y - 4 * $macro_halo - $psum_height}]
+put_macro $psum $psum_x $psum_y R0
+
+# its 523 pins on one face need the routes in front of it and round its lower corner, so logic
+# keeps a strip clear there
+set strip [list \
+  [list [expr {$psum_x - $psum_channel}] [expr {$psum_y - $psum_channel}] $psum_x [expr {$psum_y + $psum_height + $macro_halo}]] \
+  [list $psum_x [expr {$psum_y - $psum_channel}] [expr {$psum_x + $psum_channel}] $psum_y]]
+foreach box $strip {
+  lassign $box lx ly ux uy
+  set box [list [expr {$core_lx + $lx}] [expr {$core_ly + $ly}] [expr {$core_lx + $ux}] [expr {$core_ly + $uy}]]
+  set blockage [odb::dbBlockage_create $block_db {*}[lmap value $box {expr {round($value * $dbu)}}]]
+  $blockage setSoft
+}
 
 # taps, with rows kept clear around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

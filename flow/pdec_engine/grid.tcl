@@ -15,7 +15,9 @@ set first_net [expr {$half_pitches % 2 ? "GROUND" : "POWER"}]
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps of 0.216 um rather than the narrowest 0.12, for the cuts they give the via stacks down to
+# the rails and up to M6: the narrow ones left 0.75% of drop beside the memories at the die's edges
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
   -pitch $strap_pitch -offset $strap_offset -starts_with $first_net
 add_pdn_connect -grid core -layers {M1 M2}

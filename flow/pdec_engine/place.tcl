@@ -44,6 +44,13 @@ if {$::env(PLACE_STEP) eq "global"} {
   global_connect
 
   global_placement -timing_driven -routability_driven -density $place_density -incremental
+  # every port that switches meets a buffer first; the ports that scan holds constant get one too,
+  # so that the top drives one pin and not the scan enable tree across the engine
+  buffer_ports -inputs -outputs
+  foreach port {scan_en test_mode} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_inner
+  }
   estimate_parasitics -placement
   repair_design
 

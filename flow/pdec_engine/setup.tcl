@@ -1,6 +1,7 @@
 set block pdec_engine
 set build_dir build/$block
 set sdc_file constraints/pdec_engine_func.sdc
+set sdc_files [dict create func $sdc_file shift constraints/pdec_engine_shift.sdc]
 set extra_libs {}
 
 # outline
@@ -13,8 +14,9 @@ set core_margin 1.08
 set hold_buffers_per_input 5
 set hold_buffer_master BUFx2_ASAP7_75t_R
 
-# layers
-set signal_layers M1-M6
+# layers: M1 carries the cells' pins and no routing, because a wire over a pin widens its M1
+# beyond the V0 under it (V0.M1.AUX.3)
+set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -28,11 +30,22 @@ set tap_distance 25
 set macro_halo 2.0
 set macro_channel 10.0
 set macro_gap 2.16
+set psum_channel 6.0
 
 # scan
 set scan_chains 8
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set port_buffer BUFx12f_ASAP7_75t_R
 
 # placement
 set place_density 0.62
+
+# repair
+set hold_margin 15
+set routed_setup_margin 5
+
+# routing: a fifth of the tracks below M6 stay with the detailed router, which is enough at the
+# banks' and the partial-sum memory's pins; M6 keeps most of its tracks in global routing, because
+# its supply straps already take a third of them
+set routing_adjustments {M2-M5 0.20 M6 0.10}

@@ -62,14 +62,17 @@ foreach row [$block_db getRows] {
   }
 }
 
-# regions: ingress, dispatch and reset above the keep-out, the merger east of the upper row
-proc add_region {name box prefixes} {
+# regions: ingress, dispatch and reset above the keep-out, the merger east of the upper row and in
+# the spine's east end, where the results come in
+proc add_region {name boxes prefixes} {
   set block_db [ord::get_db_block]
   set dbu [$block_db getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block_db $name]
   $region setRegionType INCLUSIVE
-  lassign [lmap value $box {expr {round($value * $dbu)}}] lx ly ux uy
-  odb::dbBox_create $region $lx $ly $ux $uy
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] lx ly ux uy
+    odb::dbBox_create $region $lx $ly $ux $uy
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block_db getInsts] {
@@ -85,10 +88,13 @@ proc add_region {name box prefixes} {
 }
 set spine_bottom [expr {$core_ly + $engine_height + $macro_halo}]
 set spine_top [expr {$core_ly + $core_height - $engine_height - $macro_halo}]
-add_region west [list $core_lx [expr {[lindex $keep_out 3] + $macro_halo}] [expr {$core_lx + $lower_x - $macro_halo}] $spine_top] \
+add_region west [list [list $core_lx [expr {[lindex $keep_out 3] + $macro_halo}] [expr {$core_lx + $lower_x - $macro_halo}] $spine_top]] \
   {u_ingress. u_dispatch. u_reset.}
 set upper_row_end [expr {$core_lx + 3 * $engine_width + 2 * $engine_channel + $macro_halo}]
-add_region east [list $upper_row_end $spine_bottom [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]] {u_merger.}
+add_region east [list [list $upper_row_end $spine_bottom [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]] \
+  [list [expr {$upper_row_end - $merger_spine_length}] $spine_bottom $upper_row_end $spine_top]] {u_merger.}
+source flow/pdec_top/groups.tcl
+join_groups
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

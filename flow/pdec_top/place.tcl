@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/pdec_top/setup.tcl
+source flow/pdec_top/groups.tcl
 
 # chains start at the scan_in port, run through the top's own flip-flops and enter engine 0,
 # which the netlist already joins to the other engines in the order 0, 3, 1, 4, 2, 5
@@ -36,8 +37,11 @@ if {$::env(PLACE_STEP) eq "global"} {
   source flow/scan_stitch.tcl
   global_connect
   global_placement -timing_driven -routability_driven -density $place_density -incremental
+  # every port that switches meets a buffer first
+  buffer_ports -inputs -outputs
   estimate_parasitics -placement
   repair_design
+  join_groups
 
   source flow/design_checks.tcl
   source flow/report_timing.tcl
@@ -54,6 +58,7 @@ if {$::env(PLACE_STEP) eq "detailed"} {
 
   estimate_parasitics -placement
   repair_timing -setup
+  join_groups
   detailed_placement
   check_placement
   optimize_mirroring

@@ -1,0 +1,45 @@
+# synthesis names only the registers after their module, so a region's prefixes catch its flip-flops
+# alone; its logic joins the region that holds most of a cell's neighbours, and a buffer or inverter
+# the region that holds all its loads, until no cell changes, so that a repeater on its way to
+# another region joins none
+proc join_groups {} {
+  set block_db [ord::get_db_block]
+  set joined 0
+  for {set pass 0} {$pass < 30} {incr pass} {
+    set changed 0
+    foreach inst [$block_db getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      set repeater [regexp {^(BUF|INV|HB)} [$master getName]]
+      set votes {}
+      set neighbours 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {$repeater && ![$iterm isOutputSignal]} continue
+        set others [$net getITerms]
+        if {[llength $others] > 64} continue
+        foreach other $others {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          incr neighbours
+          set group [$neighbour getGroup]
+          if {$group ne "NULL"} {
+            dict incr votes [$group getName]
+          }
+        }
+      }
+      dict for {name count} $votes {
+        if {$repeater ? $count == $neighbours : 2 * $count > $neighbours} {
+          [$block_db findGroup $name] addInst $inst
+          incr changed
+          break
+        }
+      }
+    }
+    incr joined $changed
+    if {!$changed} break
+  }
+  puts "regions: $joined cells joined by their connections"
+}

@@ -1,0 +1,124 @@
+source flow/libraries.tcl
+source flow/pdec_top/setup.tcl
+source flow/pdec_top/groups.tcl
+source flow/macros.tcl
+source flow/pdec_top/taps.tcl
+set corners {SS FF}
+set modes {func shift}
+set ::clock_tree_built 1
+
+# global routes, repair on their parasitics, and the routes of the cells that the repair moved
+if {$::env(ROUTE_STEP) eq "global"} {
+  set stage groute
+  set load_from $build_dir/5_clock.odb
+  source flow/load.tcl
+  source flow/pdec_top/upper_layers.tcl
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_wire_rc -clock -layer M5
+  foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+
+  # the stage stops where the router finds the design unroutable or overflows real tracks; edges
+  # over the adjusted capacity, which keeps tracks back for the detailed router, are counted
+  proc congested_edges {report} {
+    if {![file exists $report]} {
+      return 0
+    }
+    set file [open $report]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    return $count
+  }
+  proc route_overflow_note {report} {
+    global report_dir
+    set file [open $report_dir/groute_overflow.txt a]
+    puts $file "[file tail $report]: [congested_edges $report] gcell edges over the adjusted capacity"
+    close $file
+  }
+  if {![check_routability -report_file $report_dir/groute_routability.rpt]} {
+    error "the placed design will not route, see $report_dir/groute_routability.rpt"
+  }
+
+  file delete $report_dir/groute_congestion.rpt $report_dir/groute_incremental_congestion.rpt $report_dir/groute_overflow.txt
+  global_route -congestion_report_file $report_dir/groute_congestion.rpt -congestion_iterations 100 -verbose
+  route_overflow_note $report_dir/groute_congestion.rpt
+  estimate_parasitics -global_routing
+  report_wns -digits 1
+  report_worst_slack -min -digits 1
+
+  # the taps are balanced again on the global routes, which the clock stage's estimate misses by
+  # up to 60 ps at the engine pins
+  global_route -start_incremental
+  source flow/clock_report.tcl
+  balance_taps -global_routing
+  repair_design
+  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  join_groups
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $report_dir/groute_incremental_congestion.rpt
+  route_overflow_note $report_dir/groute_incremental_congestion.rpt
+  estimate_parasitics -global_routing
+
+  set parasitics global
+  source flow/design_checks.tcl
+  source flow/report_timing.tcl
+  write_db $build_dir/6_1_groute.odb
+}
+
+# wires on the tracks
+if {$::env(ROUTE_STEP) eq "detailed"} {
+  set stage droute
+  set load_from $build_dir/6_1_groute.odb
+  source flow/load.tcl
+  source flow/pdec_top/upper_layers.tcl
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  detailed_route -output_drc $report_dir/droute_drc.rpt -verbose 1
+  set antenna_count [ant::antenna_violation_count]
+  puts "antenna violations: $antenna_count"
+  if {$antenna_count > 0} {
+    repair_antennas
+    detailed_route -output_drc $report_dir/droute_drc.rpt -verbose 1
+  }
+
+  # extracted wires read hold worse than global routes, so the repair runs again on them
+  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact]
+  set markers [detailed_route_num_drvs]
+  puts "detailed route: $markers violations"
+  if {$markers > 0} {
+    error "detailed routing left $markers violations, see $report_dir/droute_drc.rpt"
+  }
+  write_db $build_dir/6_2_droute.odb
+}
+
+# fill, checks and the final views of the layout
+if {$::env(ROUTE_STEP) eq "final"} {
+  set stage final
+  set load_from $build_dir/6_2_droute.odb
+  source flow/load.tcl
+  source flow/pdec_top/upper_layers.tcl
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  set wiring_faults [check_wiring]
+  set route_markers [detailed_route -check_only -output_drc $report_dir/final_drc.rpt]
+  puts "final: $wiring_faults wiring faults"
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set parasitics extracted
+  source flow/design_checks.tcl
+  source flow/report_timing.tcl
+  source flow/clock_report.tcl
+  write_db $build_dir/6_final.odb
+  write_def $build_dir/6_final.def
+  write_verilog $build_dir/6_final.v
+}

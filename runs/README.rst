@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is a run that decided something, in order, with its record. Slacks are the worst at SS for setup and at FF for hold unless the row says otherwise. Placement rows use ideal clocks. ``runs/signoff.csv`` holds the figures of the last recorded whole sign-off run.
+
+========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
+Run                       Stage        WNS         TNS    Hold         Overflow  DRC    Area            Record
+========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
+engine trial              placement    +40.6 ps    0      not judged   -         -      10,945 um2      trial_placement.rst
+top trial                 placement    +106.4 ps   0      not judged   -         -      2,665 um2       trial_placement.rst
+engine first route        route        +0.1 ps     0      -3.9 ps      28        -      -               engine_first_route.rst
+engine first route, fix   route        +7.4 ps     0      +17.2 ps     0         -      -               engine_first_route.rst
+engine partial sign-off   sign-off     +14.0 ps    0      +10.4 ps     0         -      -               engine_partial_signoff.rst
+engine sign-off 1         sign-off     +24.4 ps    0      +16.5 ps     0         1      -               engine_signoff_1.rst
+engine sign-off 2         sign-off     +44.6 ps    0      +16.3 ps     0         0      -               engine_signoff_2.rst
+engine sign-off 3         sign-off     +25.1 ps    0      +16.3 ps     0         0      11,697 um2      engine_signoff_3.rst
+top clock tree            clock tree   +0.2 ps     0      not judged   -         -      -               top_clock_tree.rst
+top first global route    route        -           -      -            13,753    -      -               top_congestion.rst
+top global route, fix     route        -           -      -            0         0      -               top_congestion.rst
+top partial sign-off 3    sign-off     +12.5 ps    0      +7.7 ps      0         -      -               top_partial_signoff.rst
+========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
+
+A dash marks a figure that the run did not give. The engine's area is the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction.
