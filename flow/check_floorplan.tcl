@@ -44,13 +44,16 @@ proc port_edge {bterm} {
   return inside
 }
 
-# flow settings against the plan
+# flow settings against the plan: signal routing may start above M1, which then carries the
+# cells' pins alone, but must end on the planned top layer
 set planned_layers [dict create pdec_engine M1-M6 pdec_top M1-M7]
 set planned_supply [dict create pdec_engine M6 pdec_top M9]
-if {$signal_layers ne [dict get $planned_layers $block_name]} {
+lassign [split $signal_layers -] lowest_signal highest_signal
+lassign [split [dict get $planned_layers $block_name] -] planned_lowest planned_highest
+if {$highest_signal ne $planned_highest || [string range $lowest_signal 1 end] < [string range $planned_lowest 1 end]} {
   fail "settings: signal layers $signal_layers, planned [dict get $planned_layers $block_name]"
 } else {
-  pass "settings: signal layers $signal_layers"
+  pass "settings: signal layers $signal_layers, within [dict get $planned_layers $block_name]"
 }
 if {$supply_pin_layer ne [dict get $planned_supply $block_name]} {
   fail "settings: supply pins on $supply_pin_layer, planned [dict get $planned_supply $block_name]"
