@@ -14,10 +14,15 @@ engine partial sign-off   sign-off     +14.0 ps    0      +10.4 ps     0        
 engine sign-off 1         sign-off     +24.4 ps    0      +16.5 ps     0         1      -               engine_signoff_1.rst
 engine sign-off 2         sign-off     +44.6 ps    0      +16.3 ps     0         0      -               engine_signoff_2.rst
 engine sign-off 3         sign-off     +25.1 ps    0      +16.3 ps     0         0      11,697 um2      engine_signoff_3.rst
+engine sign-off 4         sign-off     +25.7 ps    0      +16.4 ps     3         0      11,587 um2      engine_signoff_4.rst
 top clock tree            clock tree   +0.2 ps     0      not judged   -         -      -               top_clock_tree.rst
 top first global route    route        -           -      -            13,753    -      -               top_congestion.rst
 top global route, fix     route        -           -      -            0         0      -               top_congestion.rst
 top partial sign-off 3    sign-off     +12.5 ps    0      +7.7 ps      0         -      -               top_partial_signoff.rst
+top sign-off 1            sign-off     +12.5 ps    0      +7.7 ps      0         0      3,330 um2       top_signoff_1.rst
+engine sign-off 4         sign-off     +25.7 ps    0      +16.4 ps     3         0      11,587 um2      engine_signoff_4.rst
+top partial sign-off 4    sign-off     +7.2 ps     0      +8.7 ps      0         -      -               top_clock_tree.rst
+top partial sign-off 5    sign-off     +18.8 ps    0      +9.5 ps      0         -      -               top_clock_tree.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
-A dash marks a figure that the run did not give. The engine's area is the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction.
+A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.

@@ -1,17 +1,17 @@
 name,figure,value
 pdec_engine,bench_engine_cycles_per_candidate,1914
-pdec_engine,cell_area_um2,11696.8
+pdec_engine,cell_area_um2,11587.4
 pdec_engine,core_area_um2,37064.9
 pdec_engine,die_area_um2,37918.5
 pdec_engine,excepted_endpoints,0
 pdec_engine,exceptions,4
-pdec_engine,hold_slack_ns,0.016304
+pdec_engine,hold_slack_ns,0.016395
 pdec_engine,period_ns,0.943
-pdec_engine,power_mw,83.0097
-pdec_engine,setup_slack_ns,0.025053
+pdec_engine,power_mw,82.2655
+pdec_engine,setup_slack_ns,0.025727
 pdec_engine,synth_cells,69779
 pdec_engine,timed_endpoints,44092
-pdec_engine,wire_length_um,657181
+pdec_engine,wire_length_um,656167
 pdec_top,bench_engine_cycles_per_candidate,1914
 pdec_top,cell_area_um2,3330.16
 pdec_top,core_area_um2,315230
