@@ -38,12 +38,12 @@ place_inputs = build/$(1)/3_gplace.odb $(call common_inputs,$(1)) flow/$(1)/plac
 clock_inputs = build/$(1)/4_place.odb $(call common_inputs,$(1)) flow/$(1)/clock.tcl $(FLOW_HOOKS)/clock.tcl \
   flow/design_checks.tcl flow/report_timing.tcl flow/clock_report.tcl
 route_inputs = $(call common_inputs,$(1)) flow/$(1)/route.tcl $(wildcard flow/$(1)/upper_layers.tcl) \
-  flow/design_checks.tcl flow/report_timing.tcl flow/clock_report.tcl
+  $(FLOW_HOOKS)/route.tcl flow/design_checks.tcl flow/report_timing.tcl flow/clock_report.tcl
 groute_inputs = build/$(1)/5_clock.odb $(call route_inputs,$(1))
 droute_inputs = build/$(1)/6_1_groute.odb $(call route_inputs,$(1))
 final_inputs = build/$(1)/6_2_droute.odb $(call route_inputs,$(1))
 gds_inputs = build/$(1)/6_final.def flow/gds.py flow/libraries.tcl $(extra_lefs_$(1)) $(extra_gds_$(1))
-views_inputs = build/$(1)/6_final.odb $(call common_inputs,$(1)) flow/views.tcl
+views_inputs = build/$(1)/6_final.odb $(call common_inputs,$(1)) flow/views.tcl $(FLOW_HOOKS)/route.tcl
 picture_inputs = build/$(1)/4_place.def flow/libraries.tcl flow/picture.tcl $(extra_lefs_$(1))
 routed_picture_inputs = build/$(1)/6_final.def flow/libraries.tcl flow/picture.tcl $(extra_lefs_$(1))
 
@@ -115,14 +115,14 @@ build/%/5_clock.odb: build/%/clock.sha
 	@cat build/$*/reports/clock_wns.txt build/$*/reports/clock_tns.txt build/$*/reports/clock_hold.txt
 
 build/%/6_1_groute.odb: build/%/groute.sha
-	$(call run_stage,THREADS=$(THREADS) ROUTE_STEP=global $(PNR_RUN) flow/$*/route.tcl,groute,$*)
+	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) ROUTE_STEP=global $(PNR_RUN) flow/$*/route.tcl,groute,$*)
 	@cat build/$*/reports/groute_corners.txt
 
 build/%/6_2_droute.odb: build/%/droute.sha
-	$(call run_stage,THREADS=$(THREADS) ROUTE_STEP=detailed $(PNR_RUN) flow/$*/route.tcl,droute,$*)
+	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) ROUTE_STEP=detailed $(PNR_RUN) flow/$*/route.tcl,droute,$*)
 
 build/%/6_final.odb: build/%/final.sha
-	$(call run_stage,THREADS=$(THREADS) ROUTE_STEP=final $(PNR_RUN) flow/$*/route.tcl,final,$*)
+	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) ROUTE_STEP=final $(PNR_RUN) flow/$*/route.tcl,final,$*)
 	@cat build/$*/reports/final_corners.txt
 
 # the layout with the cells' own drawings, merged by KLayout
@@ -134,6 +134,8 @@ build/%/6_final.def: build/%/6_final.odb
 	@test -e $@
 build/%/6_final.v: build/%/6_final.odb
 	@test -e $@
+build/%/6_final.spef: build/%/6_final.odb
+	@test -e $@
 build/%/3_gplace.def: build/%/3_gplace.odb
 	@test -e $@
 build/%/4_place.def: build/%/4_place.odb
@@ -142,9 +144,9 @@ build/%/4_place.def: build/%/4_place.odb
 # timing views and abstract of the routed engine, one corner a session
 $(ENGINE_VIEWS)/pdec_engine_SS.lib: build/pdec_engine/views.sha
 	@mkdir -p $(ENGINE_VIEWS)
-	$(call run_stage,THREADS=$(THREADS) VIEW_CORNER=FF $(PNR_RUN) flow/views.tcl,views_FF,pdec_engine,$(ENGINE_VIEWS)/pdec_engine_FF.lib)
-	$(call run_stage,THREADS=$(THREADS) VIEW_CORNER=TT $(PNR_RUN) flow/views.tcl,views_TT,pdec_engine,$(ENGINE_VIEWS)/pdec_engine_TT.lib)
-	$(call run_stage,THREADS=$(THREADS) VIEW_CORNER=SS $(PNR_RUN) flow/views.tcl,views_SS,pdec_engine)
+	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) VIEW_CORNER=FF $(PNR_RUN) flow/views.tcl,views_FF,pdec_engine,$(ENGINE_VIEWS)/pdec_engine_FF.lib)
+	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) VIEW_CORNER=TT $(PNR_RUN) flow/views.tcl,views_TT,pdec_engine,$(ENGINE_VIEWS)/pdec_engine_TT.lib)
+	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) VIEW_CORNER=SS $(PNR_RUN) flow/views.tcl,views_SS,pdec_engine)
 $(ENGINE_VIEWS)/pdec_engine.lef $(ENGINE_VIEWS)/pdec_engine_TT.lib $(ENGINE_VIEWS)/pdec_engine_FF.lib: $(ENGINE_VIEWS)/pdec_engine_SS.lib
 	@test -e $@
 

@@ -76,10 +76,12 @@ for path in extra_cells:
     block.read(path)
     for block_top in block.top_cells():
         if not layout.has_cell(block_top.name):
-            sys.exit(f"gds: {path} holds {block_top.name}, which the layout does not use")
+            print(f"gds: {path} holds {block_top.name}, which the layout does not use")
+            sys.exit(1)
         target = layout.cell(block_top.name)
         if not target.is_empty():
-            sys.exit(f"gds: {block_top.name} is drawn twice")
+            print(f"gds: {block_top.name} is drawn twice")
+            sys.exit(1)
         graft(block, block_top, target)
         print(f"gds: {block_top.name} from {path}")
 
@@ -99,8 +101,14 @@ for cell in result.each_cell():
     if cell.name != top_name and cell.parent_cells() == 0:
         print(f"gds: {cell.name} is placed nowhere")
         errors += 1
-if errors:
-    sys.exit(f"gds: {errors} faults, nothing written")
 
-result.write(os.environ["GDS_OUT"])
+# klayout exits with 0 on sys.exit with a message, so the message is printed and the code given
+if errors:
+    print(f"gds: {errors} faults, nothing written")
+    sys.exit(1)
+
+# no time stamps, so that the same layout streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(os.environ["GDS_OUT"], save_options)
 print(f"gds: wrote {os.environ['GDS_OUT']} with {result.cells()} cells")

@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/pdec_engine/setup.tcl
+source $::env(FLOW_HOOKS)/route.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $build_dir/views
 
@@ -25,7 +26,7 @@ close $view_sdc
 set ::clock_tree_built 1
 read_sdc $view_dir/pdec_engine_view.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
 
 write_timing_model -library_name pdec_engine_$corner $view_dir/pdec_engine_$corner.lib
 if {$corner eq "SS"} {

@@ -15,18 +15,20 @@ set first_net [expr {$half_pitches % 2 ? "GROUND" : "POWER"}]
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 straps of 0.216 um rather than the narrowest 0.12, for the cuts they give the via stacks down to
+# M5 straps of 0.312 um rather than the narrowest 0.12, for the cuts they give the via stacks down to
 # the rails and up to M6: the narrow ones left 0.75% of drop beside the memories at the die's edges
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
   -pitch $strap_pitch -offset $strap_offset -starts_with $first_net
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# the stacks keep to the kit's own vias: the arrays made for wide straps widen their M4 pads to an
+# even number of minimum widths, which the deck forbids (M4.W.3)
+add_pdn_connect -grid core -layers {M2 M5} -fixed_vias {VIA23 VIA34 VIA45}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # memories: their M4 rails meet the M5 columns
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
   -orient {R0 MY MX R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M4 M5} -fixed_vias {VIA45}
 
 pdngen

@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/pdec_engine/setup.tcl
+source $::env(FLOW_HOOKS)/route.tcl
 set corners {SS FF}
 set modes {func shift}
 set ::clock_tree_built 1
@@ -33,7 +34,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     puts $file "[file tail $report]: [congested_edges $report] gcell edges over the adjusted capacity"
     close $file
   }
-  if {![check_routability -report_file $report_dir/groute_routability.rpt]} {
+  if {![routable $report_dir/groute_routability.rpt]} {
     error "the placed design will not route, see $report_dir/groute_routability.rpt"
   }
 
@@ -77,8 +78,7 @@ if {$::env(ROUTE_STEP) eq "detailed"} {
   }
 
   # extracted wires read hold some 15 ps worse than global routes, so the repair runs again on them
-  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact]
+  repair_on_extracted_wires $routed_setup_margin $hold_margin $platform/rcx_patterns.rules
   set markers [detailed_route_num_drvs]
   puts "detailed route: $markers violations"
   if {$markers > 0} {
@@ -98,11 +98,15 @@ if {$::env(ROUTE_STEP) eq "final"} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  set wiring_faults [check_wiring]
-  set route_markers [detailed_route -check_only -output_drc $report_dir/final_drc.rpt]
-  puts "final: $wiring_faults wiring faults"
+  set faults [wiring_faults]
+  set markers [router_markers $report_dir/final_drc.rpt]
+  puts "final: $faults wiring faults, $markers router markers"
+  if {$faults > 0 || $markers > 0} {
+    error "the filled layout has $faults wiring faults and $markers router markers, see $report_dir/final_drc.rpt"
+  }
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
+  write_spef $build_dir/6_final.spef
   set parasitics extracted
   source flow/design_checks.tcl
   source flow/report_timing.tcl

@@ -162,7 +162,7 @@ source flow/clock_report.tcl
 foreach buffer $trunk_buffers {
   set_dont_touch [get_cells [$buffer getName]]
 }
-balance_taps -placement
+balance_taps {estimate_parasitics -placement}
 
 # port budgets count from the mean arrival at the registers once the tree stands
 set_propagated_clock [all_clocks]

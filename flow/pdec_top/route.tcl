@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/pdec_top/setup.tcl
+source $::env(FLOW_HOOKS)/route.tcl
 source flow/pdec_top/groups.tcl
 source flow/macros.tcl
 source flow/pdec_top/taps.tcl
@@ -37,7 +38,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     puts $file "[file tail $report]: [congested_edges $report] gcell edges over the adjusted capacity"
     close $file
   }
-  if {![check_routability -report_file $report_dir/groute_routability.rpt]} {
+  if {![routable $report_dir/groute_routability.rpt]} {
     error "the placed design will not route, see $report_dir/groute_routability.rpt"
   }
 
@@ -48,11 +49,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_wns -digits 1
   report_worst_slack -min -digits 1
 
-  # the taps are balanced again on the global routes, which the clock stage's estimate misses by
-  # up to 60 ps at the engine pins
   global_route -start_incremental
-  source flow/clock_report.tcl
-  balance_taps -global_routing
   repair_design
   repair_timing -setup -setup_margin $routed_setup_margin
   repair_timing -hold -hold_margin $hold_margin
@@ -86,9 +83,25 @@ if {$::env(ROUTE_STEP) eq "detailed"} {
     detailed_route -output_drc $report_dir/droute_drc.rpt -verbose 1
   }
 
+  # the estimates before routing miss the engine pins by up to 60 ps, so the taps are balanced
+  # once more on extracted wires, and the nets of the new delays are routed
+  source flow/clock_report.tcl
+  global_route -start_incremental
+  set changed [balance_taps [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options] 1]
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/droute_drc.rpt -verbose 1
+
+  # a few leaves behind the merger's clock gates stand far from their registers once routed, and
+  # sign-off holds clock pins to 60 ps at TT, about 80 ps at SS
+  even_routed_clock_tree $routed_clock_slew $platform/rcx_patterns.rules
+
   # extracted wires read hold worse than global routes, so the repair runs again on them
-  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact]
+  repair_on_extracted_wires $routed_setup_margin $hold_margin $platform/rcx_patterns.rules
   set markers [detailed_route_num_drvs]
   puts "detailed route: $markers violations"
   if {$markers > 0} {
@@ -109,11 +122,15 @@ if {$::env(ROUTE_STEP) eq "final"} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  set wiring_faults [check_wiring]
-  set route_markers [detailed_route -check_only -output_drc $report_dir/final_drc.rpt]
-  puts "final: $wiring_faults wiring faults"
+  set faults [wiring_faults]
+  set markers [router_markers $report_dir/final_drc.rpt]
+  puts "final: $faults wiring faults, $markers router markers"
+  if {$faults > 0 || $markers > 0} {
+    error "the filled layout has $faults wiring faults and $markers router markers, see $report_dir/final_drc.rpt"
+  }
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
+  write_spef $build_dir/6_final.spef
   set parasitics extracted
   source flow/design_checks.tcl
   source flow/report_timing.tcl

@@ -40,13 +40,14 @@ set trunk_buffer BUFx12f_ASAP7_75t_R
 set trunk_step 90.0
 set tap_offset 3.0
 set tap_delay_buffer BUFx4_ASAP7_75t_R
-set tap_delay_guess 25.0
+set tap_delay_guess 30.0
 
 # repair
 set hold_margin 10
 # the sign-off timer reads the scan and port paths at the merger up to 17 ps slower than the
 # router's extraction
 set routed_setup_margin 20
+set routed_clock_slew 55
 
 # routing: the top fills under 4% of its tracks but at the spine's east end, where the results
 # enter the merger and the spine's edge rows lose tracks to the engines; there global routing

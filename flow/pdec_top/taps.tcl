@@ -1,7 +1,8 @@
 # each tap's tree is balanced to its engine's insertion delay, but the trees reach their engines at
 # different times; delay buffers ahead of the earlier taps bring every engine pin to the latest, in
-# up to three rounds of measurement at SS; trunk, taps and delays stay as they are built
-proc balance_taps {parasitics} {
+# rounds of measurement at SS; trunk, taps and delays stay as they are built; returns the nets
+# whose loads changed
+proc balance_taps {parasitics {rounds 3}} {
   global tap_delay_buffer tap_delay_guess
   set block_db [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster $tap_delay_buffer]
@@ -14,15 +15,16 @@ proc balance_taps {parasitics} {
       incr delays($number)
     }
   }
-  for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics $parasitics
+  set added_nets {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    {*}$parasitics
     foreach {number inst} $engines {
       set arrival($number) [clock_arrival [get_pins [$inst getName]/clk] [scene_of func SS]]
     }
     set latest [tcl::mathfunc::max {*}[lmap {number inst} $engines {set arrival($number)}]]
     set added 0
     foreach {number inst} $engines {
-      set count [expr {int(round(($latest - $arrival($number)) / $tap_delay_guess))}]
+      set count [expr {int(floor(($latest - $arrival($number)) / $tap_delay_guess + 0.25))}]
       puts [format "clock tap %d: engine pin at %.1f ps, %d delay buffers more" $number $arrival($number) $count]
       set tap [$block_db findInst clk_tap_$number]
       lassign [$tap getLocation] tap_x tap_y
@@ -42,6 +44,7 @@ proc balance_taps {parasitics} {
         $buffer setLocation $tap_x $tap_y
         $buffer setPlacementStatus PLACED
         set_dont_touch [get_cells $name]
+        lappend added_nets $input $output
         incr added
       }
       set_dont_touch [get_cells clk_tap_$number]
@@ -50,4 +53,5 @@ proc balance_taps {parasitics} {
     global_connect
     detailed_placement
   }
+  return $added_nets
 }
