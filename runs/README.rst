@@ -23,6 +23,11 @@ top sign-off 1            sign-off     +12.5 ps    0      +7.7 ps      0        
 engine sign-off 4         sign-off     +25.7 ps    0      +16.4 ps     3         0      11,587 um2      engine_signoff_4.rst
 top partial sign-off 4    sign-off     +7.2 ps     0      +8.7 ps      0         -      -               top_clock_tree.rst
 top partial sign-off 5    sign-off     +18.8 ps    0      +9.5 ps      0         -      -               top_clock_tree.rst
+top scan order trial      route        -107.3 ps   -      +10.6 ps     0         0      -               top_scan_order.rst
+top sign-off 2            sign-off     +18.8 ps    0      +9.5 ps      0         9,184  3,263 um2       top_signoff_2.rst
+engine sign-off 5         sign-off     -           -      -            2         -      -               engine_signoff_5.rst
+engine sign-off 6         sign-off     +30.8 ps    0      +15.9 ps     2         0      11,675 um2      engine_signoff_6.rst
+top sign-off 3            sign-off     +55.1 ps    0      +9.7 ps      0         0      3,230 um2       top_signoff_3.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
 A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.

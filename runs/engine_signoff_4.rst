@@ -27,7 +27,7 @@ Figure                           Run 3            Run 4
 ===============================  ===============  ===============
 setup slack, func SS             +25.1 ps         +25.7 ps
 hold slack, func FF              +16.3 ps         +16.4 ps
-hold slack, func SS / TT         +39.7 / +25.8 ps +32.1 / +25.8 ps
+hold slack, SS / TT (ps)         +39.7 / +25.8    +32.1 / +25.8
 clock latency, SS                354 ps           307 ps
 clock skew                       28.2 ps          23.4 ps
 skew at port registers           6.6 ps           11.8 ps

@@ -1,11 +1,7 @@
 Top: the merger region
 ======================
 
-The first global route of the top stopped with an error::
-
-   [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill, up to 411% near (731.9, 239.4) um.
-   [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (734.2, 398.5) um: 3258 nets must cross its edge
-   [ERROR GRT-0116] Global routing finished with congestion.
+The first global route of the top stopped on congestion. The router found 1% of the die asking for more than detailed routing can fill, up to 411% near (731.9, 239.4) um, where the spine meets the column east of engine 2, and 3,258 nets crossing into that column against 3,414 tracks.
 
 The merger's region held its flip-flops alone, because synthesis names only the registers after their module. Its logic, and the repair and clock buffers, stood west of the region's edge, and 4,059 nets crossed it where the spine meets the column east of engine 2. Cells now join a region by their connections: a logic cell the region that holds most of its neighbours, a buffer or inverter the one that holds all its loads, until nothing changes, before every legalization. The first rule for buffers counted the driver too and pulled a dispatch repeater into the west region, 440 um from its load (slack -483 ps), and a later one left a slew buffer of the merger's scan enable outside the region, 80 um from its 22 loads (0.436 ns against 0.32); the rule by loads cured both.
 
