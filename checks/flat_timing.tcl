@@ -69,6 +69,13 @@ if {$with_parasitics} {
   }
 }
 
+# with parasitics the clock is propagated, and the top's port budgets count from the mean arrival at
+# the registers, which the constraints find only once they are told that the tree stands; the flat
+# mean takes in the engines' registers too
+if {$with_parasitics} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
 read_sdc constraints/pdec_top_$mode.sdc
 
 # the engine's own constraints that still mean something inside the flat design: derates of its
@@ -163,18 +170,43 @@ foreach corner $corners {
   }
 }
 
-# whole design
+# whole design: paths inside it are judged; paths from or to the top's ports only reported, because
+# the flat mean arrival takes in the engines' registers, so the top's port budgets count from a later
+# edge than in the top's own sign-off, which judges them
+group_path -name top_inputs -from [all_inputs]
+group_path -name top_outputs -to [all_outputs]
+proc is_port {point} {
+  expr {[llength [get_ports -quiet [get_full_name $point]]] > 0}
+}
 foreach corner $corners {
   foreach {side kind} {max setup min hold} {
-    set path [worst_path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]]
-    set slack [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
-    set endpoint [expr {$path eq "" ? "" : [get_full_name [get_property $path endpoint]]}]
-    puts $report [format "%-4s %-3s design worst %-5s %10s  %s" $mode $corner $kind $slack $endpoint]
-    if {$path ne "" && [get_property $path slack] < 0} {
-      lappend worst_place "$corner design $kind $slack ps at $endpoint"
+    set inner ""
+    set outer ""
+    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+      set at_port [expr {[is_port [get_property $path startpoint]] || [is_port [get_property $path endpoint]]}]
+      if {$at_port} {
+        if {$outer eq "" || [get_property $path slack] < [get_property $outer slack]} {
+          set outer $path
+        }
+      } elseif {$inner eq "" || [get_property $path slack] < [get_property $inner slack]} {
+        set inner $path
+      }
+    }
+    foreach {path label} [list $inner "design worst" $outer "top ports"] {
+      set slack [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+      set endpoint [expr {$path eq "" ? "" : [get_full_name [get_property $path endpoint]]}]
+      puts $report [format "%-4s %-3s %-12s %-5s %10s  %s" $mode $corner $label $kind $slack $endpoint]
+    }
+    if {$inner eq ""} {
+      close $report
+      verdict FAIL "cannot run: no $kind path inside the design at $corner"
+    }
+    if {[get_property $inner slack] < 0} {
+      lappend worst_place "$corner design $kind [format %.1f [get_property $inner slack]] ps at [get_full_name [get_property $inner endpoint]]"
     }
   }
 }
+puts $report "top ports: reported only; their budgets count from the flat mean arrival, and the top's sign-off judges them"
 puts $report "instance worst port slack: [join [lmap {engine slack} $instance_worst {format {%s %.1f} $engine $slack}] {, }]"
 close $report
 

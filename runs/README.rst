@@ -28,6 +28,7 @@ top sign-off 2            sign-off     +18.8 ps    0      +9.5 ps      0        
 engine sign-off 5         sign-off     -           -      -            2         -      -               engine_signoff_5.rst
 engine sign-off 6         sign-off     +30.8 ps    0      +15.9 ps     2         0      11,675 um2      engine_signoff_6.rst
 top sign-off 3            sign-off     +55.1 ps    0      +9.7 ps      0         0      3,230 um2       top_signoff_3.rst
+flat timing 1             sign-off     +19.2 ps    0      +10.5 ps     -         -      -               flat_timing_1.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
 A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.
