@@ -25,6 +25,10 @@ FLAT_ENGINE_SPEF_FF ?= $(FLAT_ENGINE_SPEF)
 ENGINE_ORDER := u_engine_0,u_engine_3,u_engine_1,u_engine_4,u_engine_2,u_engine_5
 TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/pdec_top.json'))['files']))")
 MACRO_MODELS = $(sort $(wildcard tb/macros/*.sv))
+# netlists take the kit's logic cells from its Liberty; tb/macros holds models of the two that the RTL
+# instantiates in the reset bypass
+KIT_CELL_MODELS := tb/macros/ao22_cell.sv tb/macros/inv_cell.sv
+NETLIST_MACRO_MODELS = $(filter-out $(KIT_CELL_MODELS),$(MACRO_MODELS))
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: checks checks-bad $(CHECKS) flat_timing_placed
@@ -125,7 +129,7 @@ scan_shift: $(SCAN_DIR)/cells.v
 	@mkdir -p $(SCAN_WORK)/engine
 	@python3 checks/scan_probes.py --netlist $(SCAN_ENGINE_NETLIST) --top pdec_engine --chains $(ENGINE_SCAN_CHAINS) \
 	  --out $(SCAN_WORK)/engine/scan_device.svh > $(SCAN_WORK)/engine/probes.log 2>&1 && \
-	  printf '%s\n' $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(SCAN_ENGINE_NETLIST) tb/scan_tb.sv > $(SCAN_WORK)/engine/files.f && \
+	  printf '%s\n' $(SCAN_DIR)/cells.v $(NETLIST_MACRO_MODELS) $(SCAN_ENGINE_NETLIST) tb/scan_tb.sv > $(SCAN_WORK)/engine/files.f && \
 	  $(call check_sim,$(SCAN_WORK)/engine/files.f,$(SCAN_WORK)/engine,scan_tb,$(SCAN_SEED)) > $(SCAN_WORK)/engine/sim.log 2>&1; \
 	  python3 checks/sim_verdict.py scan_shift $(SCAN_WORK)/engine/sim.log $$? --marker SCAN --verdict $(SCAN_WORK)/engine.verdict || true
 	@if [ "$(filter top,$(SCAN_LEVELS))" = top ]; then \
@@ -134,7 +138,7 @@ scan_shift: $(SCAN_DIR)/cells.v
 	  python3 checks/scan_probes.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_ENGINE_NETLIST) --top pdec_top \
 	    --chains $(TOP_SCAN_CHAINS) --block-chains $(ENGINE_SCAN_CHAINS) --blocks $(ENGINE_ORDER) \
 	    --out $(SCAN_WORK)/top/scan_device.svh > $(SCAN_WORK)/top/probes.log 2>&1 && \
-	  printf '%s\n' $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan_tb.sv > $(SCAN_WORK)/top/files.f && \
+	  printf '%s\n' $(SCAN_DIR)/cells.v $(NETLIST_MACRO_MODELS) $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan_tb.sv > $(SCAN_WORK)/top/files.f && \
 	  $(call check_sim,$(SCAN_WORK)/top/files.f,$(SCAN_WORK)/top,scan_tb,$(SCAN_SEED)) > $(SCAN_WORK)/top/sim.log 2>&1; \
 	  python3 checks/sim_verdict.py scan_shift $(SCAN_WORK)/top/sim.log $$? --marker SCAN --verdict $(SCAN_WORK)/top.verdict || true; \
 	  sed -i 's/^\(PASS\|FAIL\) /\1 top: /' $(SCAN_WORK)/top.verdict; \

@@ -26,6 +26,7 @@
     "rtl/top_ingress.sv",
     "rtl/top_merger.sv",
     "rtl/top_reset.sv",
+    "rtl/reset_bypass.sv",
     "rtl/top_reset_stage.sv",
     "rtl/top_result_buffer.sv",
     "rtl/top_spine.sv",

@@ -71,6 +71,7 @@ module pdec_top (
   logic [ENGINES-1:0]          merger_res_credit;
   logic [ENGINES-1:0]          res_credit;
 
+  logic [7:0]                  scan_handoff_q;
   logic [7:0]                  scan_after_0;
   logic [7:0]                  scan_after_3;
   logic [7:0]                  scan_after_1;
@@ -171,6 +172,13 @@ module pdec_top (
     .res_credit        (res_credit)
   );
 
+  // the last register of each of the top's scan segments: chain k leaves the top's registers here
+  // and enters engine 0, so that the engine's scan inputs have the same driver in the synthesized
+  // netlist and in the layout; in functional operation it samples scan_in, which nothing else reads
+  always_ff @(posedge clk) begin
+    scan_handoff_q <= scan_in;
+  end
+
   // scan chains run through the engines in the order 0, 3, 1, 4, 2, 5
   pdec_engine u_engine_0 (
     .clk            (clk),
@@ -191,7 +199,7 @@ module pdec_top (
     .res_credit     (res_credit[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in),
+    .scan_in        (scan_handoff_q),
     .scan_out       (scan_after_0)
   );
 

@@ -17,7 +17,12 @@ module top_reset (
     .q   (sync_rst_n)
   );
 
-  assign synced_rst_n = test_mode ? rst_n : sync_rst_n;
+  reset_bypass u_bypass (
+    .test_mode   (test_mode),
+    .rst_n_pin   (rst_n),
+    .rst_n_stage (sync_rst_n),
+    .rst_n_out   (synced_rst_n)
+  );
 
   top_reset_stage u_common (
     .clk       (clk),

@@ -12,6 +12,11 @@ module top_reset_stage (
   end
 
   // scan drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : rst_n_q;
+  reset_bypass u_bypass (
+    .test_mode   (test_mode),
+    .rst_n_pin   (rst_n_in),
+    .rst_n_stage (rst_n_q),
+    .rst_n_out   (rst_n_out)
+  );
 
 endmodule

@@ -7,6 +7,7 @@ TOP_UNIT_RTL := \
 	rtl/pdec_pkg.sv \
 	rtl/clock_gate.sv \
 	rtl/sync_2ff.sv \
+	rtl/reset_bypass.sv \
 	rtl/top_reset_stage.sv \
 	rtl/top_reset.sv \
 	rtl/top_ingress.sv \
@@ -42,10 +43,10 @@ top-unit-sim: $(TOP_UNIT_DIR)/top_unit_tb
 	done; \
 	test -z "$$failed"
 
-$(TOP_UNIT_DIR)/top_unit_tb: $(TOP_UNIT_RTL) tb/top_unit/top_unit_tb.sv tb/macros/icg_cell.sv $(TOP_UNIT_ENGINE)
+$(TOP_UNIT_DIR)/top_unit_tb: $(TOP_UNIT_RTL) tb/top_unit/top_unit_tb.sv tb/macros/icg_cell.sv tb/macros/ao22_cell.sv tb/macros/inv_cell.sv $(TOP_UNIT_ENGINE)
 	verilator --binary --timing --assert -j 4 -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
 		--top-module top_unit_tb --Mdir $(TOP_UNIT_DIR) -o top_unit_tb \
-		$(TOP_UNIT_RTL) tb/macros/icg_cell.sv $(TOP_UNIT_ENGINE) tb/top_unit/top_unit_tb.sv
+		$(TOP_UNIT_RTL) tb/macros/icg_cell.sv tb/macros/ao22_cell.sv tb/macros/inv_cell.sv $(TOP_UNIT_ENGINE) tb/top_unit/top_unit_tb.sv
 
 # lint runs on the whole design with the engine's own RTL, and only the top's files must be clean
 TOP_UNIT_LINT_FILES = rtl/pdec_pkg.sv $(filter-out rtl/pdec_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/macros/*.sv))

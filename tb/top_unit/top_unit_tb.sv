@@ -692,11 +692,14 @@ module top_unit_tb;
     return value * 8'd3 + 8'(engine);
   endfunction
 
+  // scan_in passes the top's last scan register, which samples it at each rising edge, before engine 0
   task automatic check_scan_order();
     int order[6] = '{0, 3, 1, 4, 2, 5};
     for (int trial = 0; trial < 8; trial++) begin
       logic [7:0] expected;
+      @(negedge clk);
       scan_in = 8'($urandom);
+      @(posedge clk);
       #0.01;
       expected = scan_in;
       foreach (order[i]) begin
