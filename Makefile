@@ -14,9 +14,9 @@ include checks/checks.mk
 # early sign-off of both levels, and equivalence of the placed engine netlist with the RTL
 check: check-function check-flow check-equiv
 
-# mutants of the top cover every module; the engine's own draw runs in the whole sign-off
+# coverage and mutants of the top cover every module; the engine's own draw runs in the whole sign-off
 check-function:
-	signoff run signoff/pdec_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
+	signoff run signoff/pdec_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 
 check-flow: ci-flow
 

@@ -459,6 +459,10 @@ if {$block_name eq "pdec_top"} {
       }
     } elseif {[string match out_* $name] && [port_edge $bterm] ne "right"} {
       lappend misplaced $name
+    } elseif {[string match scan_in* $name] && [port_edge $bterm] ne "left"} {
+      lappend misplaced $name
+    } elseif {[string match scan_out* $name] && [port_edge $bterm] ne "right"} {
+      lappend misplaced $name
     }
   }
   set clock_box [[lindex [[$block_db findBTerm clk] getBPins] 0] getBBox]
@@ -468,7 +472,7 @@ if {$block_name eq "pdec_top"} {
   if {[llength $misplaced]} {
     fail "pins: [llength $misplaced] ports off their edges, such as [lindex $misplaced 0]"
   } else {
-    pass "pins: ingress and clk on the west edge above the keep-out, egress on the east edge"
+    pass "pins: ingress and clk on the west edge above the keep-out, egress on the east edge, scan_in west and scan_out east"
   }
 
   foreach region [$block_db getRegions] {

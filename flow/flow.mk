@@ -66,7 +66,7 @@ endef
 
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: FORCE synth floorplan gplace place clock groute droute route gds picture routed-picture views signoff check-floorplan early ci-flow
+.PHONY: FORCE synth floorplan gplace place clock groute droute route gds picture routed-picture views signoff check-floorplan early ci-flow feed-points
 
 build/%/synth.sha: FORCE $$(extra_libs_$$*)
 	$(call content_hash,$(call synth_inputs,$*))
@@ -177,12 +177,23 @@ routed-picture: $(routed_picture_$(BLOCK))
 # every level from its sources to GDS, the engine first, then a whole sign-off run of each in the
 # same order, since the top's run reads the engine's; SIGNOFF_ARGS=--record renews runs/signoff.csv.
 # Outside CI: a whole run takes half an hour and up to 36 GB a level.
+# The project's own checks follow, and the feed points of the top's power sources must be those that
+# its floorplan gives.
 SIGNOFF_ARGS ?=
 signoff: build/pdec_engine/6_final.gds $(ENGINE_VIEWS)/pdec_engine_SS.lib build/pdec_top/6_final.gds
 	status=0; \
+	$(MAKE) --no-print-directory -f flow/flow.mk feed-points FEED_POINTS_OUT=build/pdec_top/feed_points.toml && \
+	  cmp build/pdec_top/feed_points.toml signoff/pdec_top.sources.toml || \
+	  { echo "signoff/pdec_top.sources.toml is not what the floorplan gives: run make feed-points"; status=1; }; \
 	signoff run signoff/pdec_engine.toml -j $(THREADS) --out build/signoff/pdec_engine $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/pdec_top.toml -j $(THREADS) --out build/signoff/pdec_top $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk checks || status=1; \
 	exit $$status
+
+# the points where the modem's upper grid feeds the top, for its sign-off configuration
+FEED_POINTS_OUT ?= signoff/pdec_top.sources.toml
+feed-points: build/pdec_top/2_floorplan.odb
+	FEED_POINTS_OUT=$(FEED_POINTS_OUT) THREADS=$(THREADS) $(PNR_RUN) flow/pdec_top/feed_points.tcl
 
 check-floorplan: build/$(BLOCK)/4_place.odb
 	CHECK_BLOCK=$(BLOCK) CHECK_DB=$< $(PNR_RUN) flow/check_floorplan.tcl

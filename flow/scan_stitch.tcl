@@ -52,11 +52,28 @@ proc add_cell {master_name name near} {
   return $cell
 }
 
+# a level may end chain k on a flip-flop of its own (scan_last_flop), which then joins no curve
+set last_flops {}
+if {[info procs scan_last_flop] ne ""} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    dict set last_flops $chain [scan_last_flop $chain]
+  }
+}
+# and may start each chain on a flip-flop of its own (scan_first_flops, one a chain, chosen among
+# the rest)
 set flops {}
 foreach inst [$block_db getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni [dict values $last_flops]} {
     lappend flops $inst
   }
+}
+set first_flops {}
+if {[info procs scan_first_flops] ne ""} {
+  set first_flops [scan_first_flops $flops]
+  if {[llength $first_flops] != $scan_chains} {
+    error "scan: [llength $first_flops] first flip-flops for $scan_chains chains"
+  }
+  set flops [lmap inst $flops {expr {$inst in $first_flops ? [continue] : $inst}}]
 }
 set order [curve_order $flops]
 set length [expr {[llength $order] / $scan_chains}]
@@ -71,15 +88,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     error "scan chain $chain has no flip-flop"
   }
 
-  # the end nearer the chain's exit comes last
-  lassign [scan_exit $chain] exit_x exit_y
+  # the end nearer the chain's exit comes last, or where a level names an entry (scan_entry), the end
+  # nearer the entry comes first
   lassign [[lindex $members 0] getLocation] first_x first_y
   lassign [[lindex $members end] getLocation] last_x last_y
-  if {abs($first_x - $exit_x) + abs($first_y - $exit_y) < abs($last_x - $exit_x) + abs($last_y - $exit_y)} {
-    set members [lreverse $members]
+  if {[info procs scan_entry] ne ""} {
+    lassign [scan_entry $chain] entry_x entry_y
+    if {abs($first_x - $entry_x) + abs($first_y - $entry_y) > abs($last_x - $entry_x) + abs($last_y - $entry_y)} {
+      set members [lreverse $members]
+    }
+  } else {
+    lassign [scan_exit $chain] exit_x exit_y
+    if {abs($first_x - $exit_x) + abs($first_y - $exit_y) < abs($last_x - $exit_x) + abs($last_y - $exit_y)} {
+      set members [lreverse $members]
+    }
   }
 
   # chain head
+  if {[llength $first_flops]} {
+    set members [linsert $members 0 [lindex $first_flops $chain]]
+  }
   set head_net [scan_head_net $chain]
   set previous $head_net
   set position 0
@@ -105,6 +133,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   [$tail findITerm A] connect $previous
   [$tail findITerm Y] connect $tail_net
+
+  # the level's own last flip-flop takes the chain's value upright from the tail cell
+  if {[dict exists $last_flops $chain]} {
+    set flop [dict get $last_flops $chain]
+    if {[$tail_net getName] ne [[[$flop findITerm SI] getNet] getName]} {
+      error "scan chain $chain: the tail does not reach [$flop getName]"
+    }
+    puts $chain_file "$chain\t$position\t[$flop getName]\t0"
+  }
 }
 close $chain_file
 puts "scan stitch: $scan_chains chains of $length or [expr {$length + 1}] flip-flops"

@@ -154,7 +154,43 @@ source $::env(FLOW_HOOKS)/clock.tcl
 set tree_cells [list -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_size 24 {*}$tree_options]
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_cells
+# a leaf buffer that drives registers alone stands at their centre: the tree builder left some of the
+# leaves behind the merger's clock gates 60 to 90 um from their registers, and their wires broke the
+# clock slew limit; the taps' trees are built first, since building them puts the leaves back
+proc leaves_to_registers {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set xs {}
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set centre_x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set centre_y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    if {abs($x - $centre_x) + abs($y - $centre_y) > 10 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+      incr moved
+    }
+  }
+  puts "clock leaves: $moved moved to the centre of their registers"
+}
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_cells
+leaves_to_registers
+
 join_groups
 
 set_propagated_clock [all_clocks]

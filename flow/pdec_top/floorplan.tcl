@@ -102,15 +102,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/pdec_top/grid.tcl
 
 # ports: clock just above the keep-out, ingress above it on the west edge, egress on the east edge
-# above the lower row; the scan ports stand on the east edge too, near the merger, which holds most
-# of the top's flip-flops, and near the end of the chains in engine 5
+# above the lower row; scan_in on the west edge at the spine's west end, next to engine 0, where each
+# chain's handoff register stands, and scan_out on the east edge, next to the end of the chains in
+# engine 5
 set keep_out_top [lindex $keep_out 3]
 set spine_bottom [expr {$core_ly + $engine_height}]
 set spine_top [expr {$core_ly + $core_height - $engine_height}]
 set_io_pin_constraint -pin_names {clk} -region left:[expr {$keep_out_top + 2}]-[expr {$keep_out_top + 4}]
 set_io_pin_constraint -pin_names {rst_n scan_en test_mode in_*} \
-  -region left:[expr {$keep_out_top + 4}]-[expr {$spine_top - 2}]
-set_io_pin_constraint -pin_names {out_* scan_in* scan_out*} \
+  -region left:[expr {$keep_out_top + 4}]-[expr {$spine_top - 14}]
+set_io_pin_constraint -pin_names {scan_in*} -region left:[expr {$spine_top - 12}]-[expr {$spine_top - 2}]
+set_io_pin_constraint -pin_names {out_* scan_out*} \
   -region right:[expr {$spine_bottom + 2}]-[expr {$die_height - 2}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 

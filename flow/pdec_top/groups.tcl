@@ -2,6 +2,22 @@
 # alone; its logic joins the region that holds most of a cell's neighbours, and a buffer or inverter
 # the region that holds all its loads, until no cell changes, so that a repeater on its way to
 # another region joins none
+# a buffer of the clock tree above its leaves stays where the tree builder put it: drawn into a region,
+# such a buffer moves to the region's edge, 400 um from its driver in one case; leaves, whose loads are
+# registers alone, join their registers' region like other repeaters
+proc clock_tree_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $inst} continue
+      if {![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc join_groups {} {
   set block_db [ord::get_db_block]
   set joined 0
@@ -11,6 +27,7 @@ proc join_groups {} {
       if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch]} continue
       set master [$inst getMaster]
       if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      if {[clock_tree_buffer $inst]} continue
       set repeater [regexp {^(BUF|INV|HB)} [$master getName]]
       set votes {}
       set neighbours 0

@@ -2,21 +2,31 @@ source flow/libraries.tcl
 source flow/pdec_top/setup.tcl
 source flow/pdec_top/groups.tcl
 
-# chains start at the scan_in port, run through the top's own flip-flops and enter engine 0,
-# which the netlist already joins to the other engines in the order 0, 3, 1, 4, 2, 5
+# chains start at the scan_in port, run through the top's own flip-flops and end on the top's scan
+# handoff register of their number, which the netlist already joins to engine 0 and engine 0 to the
+# other engines in the order 0, 3, 1, 4, 2, 5
 proc engine_scan_pin {chain} {
   set engine [lindex [find_macros pdec_engine {(?:^|\.)u_engine_(0)(?:\.|$)}] 1]
   return [$engine findITerm "scan_in\[$chain\]"]
 }
+proc scan_last_flop {chain} {
+  set name "scan_handoff_q\[$chain\]\$_DFF_P_"
+  set flop [[ord::get_db_block] findInst $name]
+  if {$flop eq "NULL"} {
+    error "no scan handoff register $name"
+  }
+  return $flop
+}
 proc scan_head_net {chain} {
-  set pin [engine_scan_pin $chain]
-  set net [$pin getNet]
-  $pin disconnect
-  return $net
+  set port [[ord::get_db_block] findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "scan_in\[$chain\] drives no net"
+  }
+  return [$port getNet]
 }
 proc scan_tail_net {chain} {
   set net [odb::dbNet_create [ord::get_db_block] "scan_top_$chain"]
-  [engine_scan_pin $chain] connect $net
+  [[scan_last_flop $chain] findITerm SI] connect $net
   return $net
 }
 
@@ -24,6 +34,24 @@ proc scan_exit {chain} {
   set pin [engine_scan_pin $chain]
   lassign [$pin getAvgXY] found x y
   list $x $y
+}
+
+# the path from a scan_in port into its chain keeps the tester's 377 ps in capture, so each chain
+# starts on one of the eight flip-flops nearest the scan_in pins on the west edge, and runs on from
+# the end of its stretch of the curve nearer that pin; the long ways east and back to the handoff
+# register beside engine 0 are paths between registers
+proc scan_entry {chain} {
+  set pin [lindex [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getBPins] 0]
+  set box [$pin getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc scan_first_flops {flops} {
+  lassign [scan_entry 0] entry_x entry_y
+  set keyed [lmap inst $flops {
+    lassign [$inst getLocation] x y
+    list [expr {abs($x - $entry_x) + abs($y - $entry_y)}] [$inst getName] $inst
+  }]
+  lmap item [lrange [lsort -integer -index 0 [lsort -index 1 $keyed]] 0 7] {lindex $item 2}
 }
 
 if {$::env(PLACE_STEP) eq "global"} {
