@@ -290,19 +290,21 @@ Inside the engine (R0, ports on the south edge) the eight banks form a row along
 Top
 ~~~
 
-The lower row starts 62 um from the west edge, east of the 60 x 60 um keep-out, and holds three engines with two 10 um channels: 62 + 3 x 238.0 + 2 x 10 + margins gives a die 797.5 um wide. The 2:1 outline makes it 398.5 um high, so the spine between the rows is 396.4 - 2 x 159.3 = 77.8 um high. Engines 0 to 2 form the upper row from the west edge, placed R0, and engines 3 to 5 the lower row, placed MX, so that every engine's ports face the spine. Ingress, dispatch and reset are kept to the region above the keep-out, and the merger to the region east of the upper row, by placement regions. The ingress pins and ``clk`` are on the west edge above the keep-out, the egress pins on the east edge. The scan pins are on the east edge, next to the merger and engine 5, because with ``scan_in`` on the west edge one chain missed shift timing by 380 ps.
+The lower row starts 62 um from the west edge, east of the 60 x 60 um keep-out, and holds three engines with two 10 um channels: 62 + 3 x 238.0 + 2 x 10 + margins gives a die 797.5 um wide. The 2:1 outline makes it 398.5 um high, so the spine between the rows is 396.4 - 2 x 159.3 = 77.8 um high. Engines 0 to 2 form the upper row from the west edge, placed R0, and engines 3 to 5 the lower row, placed MX, so that every engine's ports face the spine. Ingress, dispatch and reset are kept to the region above the keep-out, and the merger to the region east of the upper row, by placement regions. The ingress pins and ``clk`` are on the west edge above the keep-out, the egress pins on the east edge. ``scan_in`` stands on the west edge at the spine's west end, next to engine 0 and its chains' handoff registers, and ``scan_out`` on the east edge, next to engine 5.
 
 Clock, reset and scan
 ---------------------
 
 ``clk`` enters on the west edge just above the keep-out. In each engine the memory clock pins hang on the register tree, not on a tree of their own. The top tree runs along the spine to each engine's clock pin at the middle of its spine edge, and the top registers are balanced to the engines' insertion delay as their timing views give it.
 
-Every flip-flop is a scan flip-flop. Each engine has eight chains, ordered along a Hilbert curve over the die, which keeps the hops short. The kit's scan flip-flops have only an inverted output, so a chain ends in an inverter or a buffer that makes the whole chain non-inverting, and the polarity of each flip-flop is recorded with the chain. Top chain k runs through the top's flip-flops and then chain k of engines 0, 3, 1, 4, 2 and 5. ``scan_en`` reaches every scan enable and clock-gate test enable through a buffer tree and is never registered.
+In test mode every stage of the top's reset pipeline passes ``rst_n`` straight on, so that scan patterns control the reset. Each such bypass is the wrapper ``reset_bypass``, an inverter and an AND-OR cell of the kit, so that with ``test_mode`` at 0 the pin's reset meets an AND gate held at 0 and only the stage's register passes. Written as a multiplexer, the bypasses were merged by synthesis into cells whose consensus term passed the raw reset with ``test_mode`` at 0, and the crossing check of the top's first whole sign-off run found ``rst_n`` reaching the engines' reset pins.
+
+Every flip-flop is a scan flip-flop. Each engine has eight chains, ordered along a Hilbert curve over the die, which keeps the hops short. The kit's scan flip-flops have only an inverted output, so a chain ends in an inverter or a buffer that makes the whole chain non-inverting, and the polarity of each flip-flop is recorded with the chain. Top chain k runs from ``scan_in[k]`` through the top's flip-flops and then chain k of engines 0, 3, 1, 4, 2 and 5 to ``scan_out[k]``. It starts on one of the eight top flip-flops nearest the ``scan_in`` pins, so that the path from the port, which keeps the tester's 377 ps in capture, stays short, and ends on the top's handoff register ``scan_handoff_q[k]``, which the RTL itself places before ``scan_in[k]`` of engine 0: in functional operation it samples ``scan_in[k]``, which nothing else reads, and since the engine's scan inputs have the same driver in the synthesized netlist and in the layout, the layout stays provably equal to the synthesized netlist and the RTL at the engines' pins. ``scan_en`` reaches every scan enable and clock-gate test enable through a buffer tree and is never registered.
 
 Power
 -----
 
-The engine has M1 and M2 rails, M5 straps and M6 straps of 0.288 um at a 5.4 um pitch, VDD and VSS alternating every 2.7 um and centred on the core, so that an engine placed MX shows the same pins as one placed R0. The M6 straps are the engine's supply pins. The top adds M7 straps of 0.544 um at 10.8 um over everything and an M8 and M9 mesh of 1.6 um straps at 43.2 um, fed on M9 where each net's straps cross, every 86.4 um, as the modem's upper grid would feed it. The M7 straps join the engines' M6 pins. IR drop is judged at SS with 1.2 mW for each memory. The 3% budget is shared as 0.5% inside an engine and 2.5% at the top, because their drops add.
+The engine has M1 and M2 rails, M5 straps and M6 straps of 0.288 um at a 5.4 um pitch, VDD and VSS alternating every 2.7 um and centred on the core, so that an engine placed MX shows the same pins as one placed R0. The M6 straps are the engine's supply pins. The top adds M7 straps of 0.544 um at 10.8 um over everything and an M8 and M9 mesh of 1.8 um straps, VDD and VSS in turn every 10.8 um, so each net's straps stand 21.6 um apart; 1.8 um is the widest strap under the kit's 2 um limit, and M8 and M9 carry no signal. The modem's upper grid is modelled by straps that run east to west over every second M8 strap of each net, 43.2 um apart, and feed every M9 strap of that net where they cross it (333 points on VDD and 370 on VSS, which ``make feed-points`` writes from the floorplan for the sign-off). The first mesh, of 1.6 um straps at 43.2 um fed every 86.4 um in both directions, dropped 15.7% on VDD and 16.3% on VSS in the top's first whole sign-off run, almost all of it along the M9 straps between feed points. The M7 straps join the engines' M6 pins. IR drop is judged at SS with 1.2 mW for each memory. The 3% budget is shared as 0.5% inside an engine and 2.5% at the top, because their drops add.
 
 Timing budgets
 --------------

@@ -1,4 +1,6 @@
-include = "signoff/pdec_top.limits.toml"
+# the locked limits, and the power sources that flow/pdec_top/feed_points.tcl writes from the floorplan:
+# the modem's upper grid feeds each M9 strap where it crosses every second M8 strap of its net
+include = ["signoff/pdec_top.limits.toml", "signoff/pdec_top.sources.toml"]
 design = "designs/pdec_top.json"
 
 [files]
@@ -79,20 +81,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are put in after the floorplan"
-
-# the modem's upper grid feeds the M9 straps where they cross the M8 straps of their net, 86.4 um apart
-[power]
-sources.VDD = [
-  ["M9", 27.68, 27.68], ["M9", 114.08, 27.68], ["M9", 200.48, 27.68], ["M9", 286.88, 27.68], ["M9", 373.28, 27.68], ["M9", 459.68, 27.68], ["M9", 546.08, 27.68], ["M9", 632.48, 27.68], ["M9", 718.88, 27.68],
-  ["M9", 27.68, 114.08], ["M9", 114.08, 114.08], ["M9", 200.48, 114.08], ["M9", 286.88, 114.08], ["M9", 373.28, 114.08], ["M9", 459.68, 114.08], ["M9", 546.08, 114.08], ["M9", 632.48, 114.08], ["M9", 718.88, 114.08],
-  ["M9", 27.68, 200.48], ["M9", 114.08, 200.48], ["M9", 200.48, 200.48], ["M9", 286.88, 200.48], ["M9", 373.28, 200.48], ["M9", 459.68, 200.48], ["M9", 546.08, 200.48], ["M9", 632.48, 200.48], ["M9", 718.88, 200.48],
-  ["M9", 27.68, 286.88], ["M9", 114.08, 286.88], ["M9", 200.48, 286.88], ["M9", 286.88, 286.88], ["M9", 373.28, 286.88], ["M9", 459.68, 286.88], ["M9", 546.08, 286.88], ["M9", 632.48, 286.88], ["M9", 718.88, 286.88],
-  ["M9", 27.68, 373.28], ["M9", 114.08, 373.28], ["M9", 200.48, 373.28], ["M9", 286.88, 373.28], ["M9", 373.28, 373.28], ["M9", 459.68, 373.28], ["M9", 546.08, 373.28], ["M9", 632.48, 373.28], ["M9", 718.88, 373.28],
-]
-sources.VSS = [
-  ["M9", 49.28, 49.28], ["M9", 135.68, 49.28], ["M9", 222.08, 49.28], ["M9", 308.48, 49.28], ["M9", 394.88, 49.28], ["M9", 481.28, 49.28], ["M9", 567.68, 49.28], ["M9", 654.08, 49.28], ["M9", 740.48, 49.28],
-  ["M9", 49.28, 135.68], ["M9", 135.68, 135.68], ["M9", 222.08, 135.68], ["M9", 308.48, 135.68], ["M9", 394.88, 135.68], ["M9", 481.28, 135.68], ["M9", 567.68, 135.68], ["M9", 654.08, 135.68], ["M9", 740.48, 135.68],
-  ["M9", 49.28, 222.08], ["M9", 135.68, 222.08], ["M9", 222.08, 222.08], ["M9", 308.48, 222.08], ["M9", 394.88, 222.08], ["M9", 481.28, 222.08], ["M9", 567.68, 222.08], ["M9", 654.08, 222.08], ["M9", 740.48, 222.08],
-  ["M9", 49.28, 308.48], ["M9", 135.68, 308.48], ["M9", 222.08, 308.48], ["M9", 308.48, 308.48], ["M9", 394.88, 308.48], ["M9", 481.28, 308.48], ["M9", 567.68, 308.48], ["M9", 654.08, 308.48], ["M9", 740.48, 308.48],
-  ["M9", 49.28, 394.88], ["M9", 135.68, 394.88], ["M9", 222.08, 394.88], ["M9", 308.48, 394.88], ["M9", 394.88, 394.88], ["M9", 481.28, 394.88], ["M9", 567.68, 394.88], ["M9", 654.08, 394.88], ["M9", 740.48, 394.88],
-]
