@@ -31,7 +31,7 @@ KIT_CELL_MODELS := tb/macros/ao22_cell.sv tb/macros/inv_cell.sv
 NETLIST_MACRO_MODELS = $(filter-out $(KIT_CELL_MODELS),$(MACRO_MODELS))
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: checks checks-bad $(CHECKS) flat_timing_placed
+.PHONY: checks checks-bad $(CHECKS)
 
 # every check runs, then the summary line decides
 checks:
@@ -103,16 +103,16 @@ xcheck:
 	  > $(XCHECK_DIR)/sim.log 2>&1; \
 	  python3 checks/sim_verdict.py xcheck $(XCHECK_DIR)/sim.log $$? --marker XCHECK
 
-# scan shift and capture on the placed netlists, with cell models from the kit's Liberty
+# scan shift and capture on the routed netlists, with cell models from the kit's Liberty
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_ENGINE_NETLIST ?= $(SCAN_DIR)/pdec_engine.v
 SCAN_TOP_NETLIST ?= $(SCAN_DIR)/pdec_top.v
 SCAN_SEED ?= 1
 SCAN_WORK ?= $(SCAN_DIR)
-SCAN_LEVELS := engine $(if $(wildcard $(TOP_PLACED)),$(if $(wildcard $(TOP_SCAN_CHAINS)),top))
+SCAN_LEVELS := engine $(if $(wildcard build/pdec_top/6_final.odb),$(if $(wildcard $(TOP_SCAN_CHAINS)),top))
 SCAN_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF AO OA SIMPLE SEQ,$(lastword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
 
-$(SCAN_DIR)/%.v: build/%/4_place.odb checks/write_netlist.tcl
+$(SCAN_DIR)/%.v: build/%/6_final.odb checks/write_netlist.tcl
 	@mkdir -p $(@D)
 	@NETLIST_DB=$< NETLIST_OUT=$@ $(CHECK_PNR) checks/write_netlist.tcl > $(@:.v=.log) 2>&1 || \
 	  { echo "scan: no netlist from $<, see $(@:.v=.log)"; rm -f $@; exit 1; }
@@ -161,17 +161,6 @@ flat_timing:
 	  $(CHECK_PNR) checks/flat_timing.tcl > $(FLAT_DIR)/$$mode.log 2>&1; \
 	done; \
 	python3 checks/combine.py flat_timing $(FLAT_MODES:%=$(FLAT_DIR)/%.verdict)
-
-# the same on the placed netlists, without parasitics and with ideal clocks, until the routed ones exist
-flat_timing_placed: $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_NETLIST)
-	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/placed_*.verdict
-	@for mode in $(FLAT_MODES); do \
-	  FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(SCAN_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(SCAN_ENGINE_NETLIST) FLAT_PARASITICS=none \
-	  FLAT_REPORT=$(FLAT_DIR)/placed_$$mode.txt FLAT_VERDICT=$(FLAT_DIR)/placed_$$mode.verdict THREADS=$(CHECK_THREADS) \
-	  $(CHECK_PNR) checks/flat_timing.tcl > $(FLAT_DIR)/placed_$$mode.log 2>&1; \
-	done; \
-	python3 checks/combine.py flat_timing_placed $(FLAT_MODES:%=$(FLAT_DIR)/placed_%.verdict)
 
 # every check once on a bad input, which it must refuse
 BAD_DIR := $(CHECKS_DIR)/bad

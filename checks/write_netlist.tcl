@@ -1,4 +1,4 @@
-# the placed database's netlist with its scan chains, without the physical-only cells
+# a database's netlist with its scan chains, without the physical-only cells
 read_db $::env(NETLIST_DB)
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

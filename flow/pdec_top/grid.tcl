@@ -25,9 +25,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# engines: their M6 pins meet the M7 straps that cross them
+# engines: their M6 pins meet the M7 straps that cross them; over an engine the M7 straps are its
+# grid's own, every 10.8 um as elsewhere but placed so that a VDD and a VSS strap stand 0.35 um either
+# side of the engine's centre line, where the sign-off's analysis feeds each M6 pin of a hardened
+# block with its share of the block's current: with the nearest strap 3.6 um off, that share ran
+# along the 0.288 um pin and cost about 20 mV
+set engine_centre [expr {[[[ord::get_db] findMaster pdec_engine] getWidth] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set centre_strap [expr {$engine_centre - 0.35 - 0.272}]
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells pdec_engine -orient {R0 MX} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid engines -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 \
+  -offset [expr {fmod($centre_strap, 10.8)}] -starts_with POWER
+add_pdn_stripe -grid engines -layer M7 -width 0.544 -pitch 400.0 -offset [expr {$centre_strap + 0.7}] -nets VSS
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid engines -layers {M7 M8}
 
 pdngen
