@@ -29,6 +29,12 @@ engine sign-off 5         sign-off     -           -      -            2        
 engine sign-off 6         sign-off     +30.8 ps    0      +15.9 ps     2         0      11,675 um2      engine_signoff_6.rst
 top sign-off 3            sign-off     +55.1 ps    0      +9.7 ps      0         0      3,230 um2       top_signoff_3.rst
 flat timing 1             sign-off     +19.2 ps    0      +10.5 ps     -         -      -               flat_timing_1.rst
+engine sign-off 7         sign-off     +30.8 ps    0      +15.9 ps     2         0      11,675 um2      engine_signoff_7.rst
+top clock slew trials     sign-off     +29.3 ps    0      +9.7 ps      -         -      -               top_clock_slew.rst
+top IR trials             sign-off     -           -      -            -         -      -               top_ir_mesh.rst
+top scan handoff          sign-off     +29.3 ps    0      +9.7 ps      0         -      -               top_scan_handoff.rst
+top sign-off 4            sign-off     +13.1 ps    0      +9.5 ps      0         0      3,222 um2       top_signoff_4.rst
+flat timing 2             sign-off     +19.2 ps    0      +10.4 ps     -         -      -               flat_timing_2.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
 A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.

@@ -1,0 +1,21 @@
+Top: the M8 and M9 mesh and the drop at the engines
+===================================================
+
+The top's first three whole runs dropped 15.7% to 16.3% against 2.5%. The first mesh had M8 and M9 straps of 1.6 um at 43.2 um, fed every 86.4 um in both directions, so half the M9 straps had no feed at all; an estimate of the M9 straps alone between feed points, at the 0.401 ohm a square that the sign-off reads on M7 to M9, gave about 90 mV, against 99 mV and 103 mV measured.
+
+M8 and M9 carry no signal at the top, so their straps are now 1.8 um, the widest under the deck's 2 um limit (M8.W.5, M9.W.5), VDD and VSS in turn every 10.8 um. The upper grid that feeds them is modelled by straps over every second M8 strap of each net, 43.2 um apart, which feed every M9 strap of that net where they cross: 333 points on VDD and 370 on VSS, written from the floorplan by ``make feed-points``.
+
+=================================================  ================  ================  ====================
+Run (``signoff run --only ir`` unless whole)       VDD               VSS               worst place
+=================================================  ================  ================  ====================
+top sign-off 3, first mesh                         15.73%            16.30%            u_engine_5, u_engine_3
+new mesh and feed points                           5.38%             5.08%             u_engine_0, u_engine_4
+and M7 straps at the engines' centre lines         4.49%             3.45%             u_engine_2, u_engine_4
+(top sign-off 4, whole)
+=================================================  ================  ================  ====================
+
+With the new mesh the top's own cells drop by at most 7 mV and the mesh under 1 mV; the rest is at the engines. The analysis feeds each engine with its power as the engine's own run measured it (83.1 mW), and the segment currents show that the share of each M6 pin enters the pin at its middle and leaves it through the nearest M7 strap of its net: with that strap 3.6 um away, 4 mA ran along the 0.288 um pin. Over each engine the M7 straps now come from the engine's own grid, placed so that a VDD and a VSS strap stand 0.35 um either side of its centre line. That took 0.9 and 1.6 points off, and left 28.3 mV at the centre of ``u_engine_2``, where about 10 mA of each pin passes through one via stack from M6 to M8. More straps and cuts along that line are the next step; in the part, the engine's own grid spreads its current along the whole pin, and its own run judges that (0.44%).
+
+A third IR-only run, made while the engine's seventh run was emptying its report folder, read the engines without power and gave 0.20% and 0.30%. The commit message of 0d346ea quotes those figures; they are not the design's, and the whole run above replaces them.
+
+A trial in a scratch checkout, not taken, added two more straps of each net beside the centre pair over every engine (six in all, 0.7 um apart): ``--only ir`` then gave 3.64% on VDD at ``u_engine_2`` and 3.19% on VSS at ``u_engine_4``, so the straps alone do not close the gap.
