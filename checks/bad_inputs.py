@@ -8,19 +8,6 @@ def slvt(text):
     return re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", text)
 
 
-# one more register in front of the lowest data bit of the first channel-buffer macro
-def extra_register(text):
-    match = re.search(r"(fakeregfile_128x64 [^;]*?\.wdata_in\(\{[^}]*?)(\S+) \}\)", text, re.S)
-    if not match:
-        raise LookupError("no channel-buffer data pins")
-    net = match.group(2)
-    text = text[:match.start(2)] + "bad_delay_q" + text[match.end(2):]
-    cells = (f"  wire bad_delay_n;\n  wire bad_delay_q;\n"
-             f"  INVx1_ASAP7_75t_R bad_delay_inv (.A({net}), .Y(bad_delay_n));\n"
-             f"  DFFHQNx1_ASAP7_75t_R bad_delay (.CLK(clk), .D(bad_delay_n), .QN(bad_delay_q));\n")
-    return re.sub(r"\bendmodule\b", cells + "endmodule", text, count=1)
-
-
 # a register on one branch of the scan-enable tree, as a flip-flop that samples scan_en would be
 def registered_scan_enable(text):
     match = re.search(r"BUFx\w+ (scan_enable_0_0) \(\.A\((\S+?)\),\s*\.Y\(scan_enable_0_0\)\);", text)
@@ -34,13 +21,13 @@ def registered_scan_enable(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["slvt", "extra_register", "registered_scan_enable"])
+    parser.add_argument("kind", choices=["slvt", "registered_scan_enable"])
     parser.add_argument("source")
     parser.add_argument("out")
     args = parser.parse_args()
     with open(args.source) as handle:
         text = handle.read()
-    text = {"slvt": slvt, "extra_register": extra_register, "registered_scan_enable": registered_scan_enable}[args.kind](text)
+    text = {"slvt": slvt, "registered_scan_enable": registered_scan_enable}[args.kind](text)
     with open(args.out, "w") as handle:
         handle.write(text)
     return 0

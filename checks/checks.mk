@@ -69,9 +69,24 @@ top_channels:
 	    echo "CHECK top_channels FAIL cannot run: see $(FLOORPLAN_DIR)/channels.log"; \
 	  test $$status -eq 0
 
-# registers from the top's ingress pins to the channel-buffer write, over both netlists
+# registers on the beat's data path from the top's ingress pins to the channel-buffer write, over the RTL
+# of both levels as elaborated, with every register kept
+INGRESS_DIR := $(CHECKS_DIR)/ingress
+ENGINE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/pdec_engine.json'))['files']))")
+INGRESS_TOP_RTL ?= $(TOP_RTL)
+INGRESS_ENGINE_RTL ?= $(ENGINE_RTL)
+INGRESS_CELLS = $(foreach group,INVBUF AO SEQ,$(lastword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)))) \
+  $(sort $(wildcard $(KIT_LIB)/fake*.lib))
+ingress_elaborate = TMPDIR=/tmp yosys -q -l $(INGRESS_DIR)/$(1).log -p "read_liberty -lib $(INGRESS_CELLS); \
+  read_slang -j $(CHECK_THREADS) --ignore-assertions --top $(1) $(3) $(2); hierarchy -top $(1); \
+  write_json $(INGRESS_DIR)/$(1).json"
+
 ingress_latency:
-	@python3 checks/ingress_latency.py --top $(TOP_SYNTH) --engine $(ENGINE_SYNTH)
+	@mkdir -p $(INGRESS_DIR)
+	@rm -f $(INGRESS_DIR)/*.json
+	@$(call ingress_elaborate,pdec_engine,$(INGRESS_ENGINE_RTL)) > /dev/null 2>&1 || true
+	@$(call ingress_elaborate,pdec_top,$(INGRESS_TOP_RTL),--blackboxed-module pdec_engine) > /dev/null 2>&1 || true
+	@python3 checks/ingress_latency.py --top $(INGRESS_DIR)/pdec_top.json --engine $(INGRESS_DIR)/pdec_engine.json
 
 # loop assertions in every bench run, a copy with a six-cycle loop that must trip them, and the
 # registers on the loop in the engine's netlist
@@ -196,10 +211,11 @@ bad-top_channels:
 	  $(CHECK_PNR) checks/bad_layouts.tcl > $(BAD_DIR)/top_wide_channel.log 2>&1
 	@$(call expect_fail,top_channels,TOP_PLACED=$(BAD_DIR)/top_wide_channel.odb FLOORPLAN_DIR=$(BAD_DIR)/floorplan)
 
+# one more register in front of the channel buffer's data pins
 bad-ingress_latency:
-	@mkdir -p $(BAD_DIR)
-	@python3 checks/bad_inputs.py extra_register $(ENGINE_SYNTH) $(BAD_DIR)/engine_extra_register.v
-	@$(call expect_fail,ingress_latency,ENGINE_SYNTH=$(BAD_DIR)/engine_extra_register.v)
+	@python3 checks/scratch_copy.py rtl/eng_input.sv $(BAD_DIR)/rtl "assign chan_wdata = {8'd0, beat_frozen, beat_llr};" \
+	  "always_ff @(posedge clk) chan_wdata <= {8'd0, beat_frozen, beat_llr};"
+	@$(call expect_fail,ingress_latency,INGRESS_ENGINE_RTL="$(subst rtl/eng_input.sv,$(BAD_DIR)/rtl/eng_input.sv,$(ENGINE_RTL))" INGRESS_DIR=$(BAD_DIR)/ingress)
 
 bad-decision_loop:
 	@$(call expect_fail,decision_loop,LOOP_DIR=$(BAD_DIR)/loop LOOP_DESIGN_RTL="$(subst $(LOOP_DIR),$(BAD_DIR)/loop,$(LOOP_RTL))")
