@@ -83,7 +83,7 @@ First review
    * - m6
      - M8 runs parallel to M6, so via stacks from an M8 mesh meet the engines' M6 pins only by chance, and mirrored rows shift them.
      - minor
-     - M6 pins symmetric about the engine's centre, joined from M9 by via stacks or through M7 straps.
+     - M6 pins symmetric about the engine's centre. At the top an M8 strap lies over every M6 pin, centred between the two rows' pins, and a via stack through an M7 strap joins them.
      - sign-off grid and ir checks at the top
 
 Second review

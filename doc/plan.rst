@@ -304,7 +304,7 @@ Every flip-flop is a scan flip-flop. Each engine has eight chains, ordered along
 Power
 -----
 
-The engine has M1 and M2 rails, M5 straps and M6 straps of 0.288 um at a 5.4 um pitch, VDD and VSS alternating every 2.7 um and centred on the core, so that an engine placed MX shows the same pins as one placed R0. The M6 straps are the engine's supply pins. The top adds M7 straps of 0.544 um at 10.8 um over everything and an M8 and M9 mesh of 1.8 um straps, VDD and VSS in turn every 10.8 um, so each net's straps stand 21.6 um apart; 1.8 um is the widest strap under the kit's 2 um limit, and M8 and M9 carry no signal. The modem's upper grid is modelled by straps that run east to west over every second M8 strap of each net, 43.2 um apart, and feed every M9 strap of that net where they cross it (333 points on VDD and 370 on VSS, which ``make feed-points`` writes from the floorplan for the sign-off). The first mesh, of 1.6 um straps at 43.2 um fed every 86.4 um in both directions, dropped 15.7% on VDD and 16.3% on VSS in the top's first whole sign-off run, almost all of it along the M9 straps between feed points. The M7 straps join the engines' M6 pins. IR drop is judged at SS with 1.2 mW for each memory. The 3% budget is shared as 0.5% inside an engine and 2.5% at the top, because their drops add.
+The engine has M1 and M2 rails, M5 straps and M6 straps of 0.288 um at a 5.4 um pitch, VDD and VSS alternating every 2.7 um and centred on the core, so that an engine placed MX shows the same pins as one placed R0. The M6 straps are the engine's supply pins. The top adds M7 straps of 0.544 um at 10.8 um over everything, an M8 strap of 1.6 um over every M6 pin of the engines, and M9 straps. M8 and M9 carry no signal. The M8 straps run parallel to the M6 pins, VDD and VSS in turn every 2.7 um, and leave 1.1 um between them, the kit's spacing for wide M8. Because the lower row is mirrored, its pins lie 0.54 um off the upper row's in phase, so the straps are centred between the two, which the grid script finds from the engines' pins. Each pin's share of its engine's current then rises through one via stack to M8. The M9 straps are 1.8 um wide, the widest under the kit's 2 um limit, VDD and VSS in turn every 10.8 um, so each net's straps stand 21.6 um apart. The modem's upper grid is modelled by straps that run east to west, one for each net every 43.2 um, and feed every M9 strap of that net where they cross it (333 points on VDD and 370 on VSS, which ``make feed-points`` writes from the floorplan for the sign-off). The first mesh, of 1.6 um straps at 43.2 um fed every 86.4 um in both directions, dropped 15.7% on VDD and 16.3% on VSS in the top's first whole sign-off run, almost all of it along the M9 straps between feed points. With M8 straps 21.6 um apart for each net, a pin's share ran up to 10.8 um along an M7 strap to the nearest one, and the drop was 4.49% at an engine's centre, where the analysis feeds the pins. The M7 straps over each engine come from a grid of the engine's own, with a VDD and a VSS strap 0.35 um either side of its centre line. IR drop is judged at SS with 1.2 mW for each memory. The 3% budget is shared as 0.5% inside an engine and 2.5% at the top, because their drops add.
 
 Timing budgets
 --------------

@@ -1,5 +1,5 @@
 # the locked limits, and the power sources that flow/pdec_top/feed_points.tcl writes from the floorplan:
-# the modem's upper grid feeds each M9 strap where it crosses every second M8 strap of its net
+# the modem's upper grid, one strap of each net every 43.2 um, feeds each M9 strap of the net that it crosses
 include = ["signoff/pdec_top.limits.toml", "signoff/pdec_top.sources.toml"]
 design = "designs/pdec_top.json"
 

@@ -11,10 +11,39 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-# M8 and M9 carry no signal, so their straps are as wide as the deck allows (under 2 um) and stand
-# 10.8 um apart, VDD and VSS in turn: the first mesh, of 1.6 um straps at 43.2 um, fed every 86.4 um,
-# dropped 16% where the sign-off asks for 2.5%
-add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 9.0 -pitch 21.6 -offset 5.0
+
+# M8 carries no signal, so a strap of 1.6 um lies over every M6 pin of the engines, VDD and VSS in
+# turn every 2.7 um as the pins are (1.1 um apart, the deck's spacing for wide M8). Each pin's share
+# of its engine's current then rises straight from the pin to M8, where the straps of the earlier
+# mesh, 21.6 um apart for each net, left it to run up to 10.8 um along an M7 strap of 0.544 um and
+# dropped 4.5% against 2.5%. The two rows' pins lie 0.54 um apart in phase, since the lower row is
+# mirrored, so the straps are centred between them.
+set pin_pitch 5.4
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($units)}]
+set phases {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "pdec_engine"} continue
+  set box [lindex [lindex [[$inst findITerm VDD] getGeometries] 0] 1]
+  lappend phases [expr {fmod(([$box yMin] + [$box yMax]) / 2.0 / $units - $core_bottom, $pin_pitch)}]
+}
+set first_phase [lindex $phases 0]
+set shift_sum 0.0
+foreach phase $phases {
+  set shift [expr {$phase - $first_phase}]
+  set shift [expr {$shift - $pin_pitch * round($shift / $pin_pitch)}]
+  set shift_sum [expr {$shift_sum + $shift}]
+}
+set vdd_offset [expr {fmod($first_phase + $shift_sum / [llength $phases] + $pin_pitch, $pin_pitch)}]
+set vss_offset [expr {fmod($vdd_offset + $pin_pitch / 2.0, $pin_pitch)}]
+if {$vdd_offset < $vss_offset} {
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch $pin_pitch -offset $vdd_offset -starts_with POWER
+} else {
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch $pin_pitch -offset $vss_offset -starts_with GROUND
+}
+
+# M9 straps as wide as the deck allows (under 2 um), 10.8 um apart, VDD and VSS in turn: the first
+# mesh, of 1.6 um straps at 43.2 um, fed every 86.4 um, dropped 16% where the sign-off asks for 2.5%
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 9.0 -pitch 21.6 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
