@@ -131,7 +131,7 @@ every control flip-flop in reset       edge 7, the same edge as the handshake ou
 
 After ``rst_n`` rises, ``in_ready`` rises on edge 7 as the table gives, and the first beat taken then starts a packet. Data registers next to a valid bit have no reset. A result word offered before the reset is never offered again. Because no port transfers while the logic behind it is in reset, a neighbour that keeps running sees only ``in_ready`` and ``out_valid`` low.
 
-With ``test_mode`` = 1 the synchroniser is bypassed, so that scan patterns control the reset directly.
+With ``test_mode`` = 1 the synchroniser and every stage of the reset pipeline, the engines' stages included, are bypassed, so that scan patterns control the reset directly. Every event of the table then falls on edge 1. The first edge that samples ``rst_n`` low resets every control flip-flop and lowers ``in_ready`` and ``out_valid``, and the first edge that samples it high again takes every flip-flop out of reset and raises ``in_ready``. One cycle of ``rst_n`` low is therefore a complete reset in test mode, with every effect given above.
 
 Engine ports
 ------------

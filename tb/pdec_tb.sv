@@ -32,6 +32,13 @@ module pdec_tb;
   localparam int HOLD_SLACK = 32;
   localparam int CONFIG_BEATS_MAX = 64;
 
+  // test-mode reset pulse. With every context free, the fourth candidate after a
+  // reset goes to engine 3, and its ninth beat finds the earlier ones still on
+  // their way through the spine.
+  localparam int PULSE_CANDIDATE = 3;
+  localparam int PULSE_BEAT = 8;
+  localparam int PULSE_QUIET = 32;
+
   typedef enum int {
     READY_RANDOM,
     READY_ALWAYS,
@@ -138,6 +145,7 @@ module pdec_tb;
   int resets_applied = 0;
   int window_start = 0;
   int window_end = 0;
+  bit pulse_pending = 1'b0;
 
   // cycle state
   int cycle_count = 0;
@@ -233,6 +241,7 @@ module pdec_tb;
     // scan capture runs the functional logic with the reset stages bypassed
     if ($value$plusargs("test_mode=%d", test_mode_value))
       test_mode = 1'(test_mode_value);
+    pulse_pending = test_mode;
 
     random_state = 32'h9e3779b9 ^ (seed * 32'h2545f491);
     if (random_state == 0)
@@ -475,12 +484,12 @@ module pdec_tb;
   endtask
 
   // results lost to a reset
-  task automatic drop_in_flight();
+  task automatic drop_in_flight(input bit any_packet);
     int packet;
     for (int tag = 0; tag < TAG_COUNT; tag++) begin
       packet = in_flight[tag];
       if (packet >= 0) begin
-        if (!packet_may_drop[packet])
+        if (!any_packet && !packet_may_drop[packet])
           fail($sformatf("tag %0d was in flight at a reset but its result is not marked may-be-dropped", tag));
         in_flight[tag] = -1;
         in_flight_count = in_flight_count - 1;
@@ -542,13 +551,45 @@ module pdec_tb;
     end
 
     reset_window = 1'b0;
-    drop_in_flight();
+    drop_in_flight(1'b0);
     table_generation = 0;
     last_taken = -1;
     before_last_taken = -1;
     reset_busy = 1'b0;
     judging = 1'b1;
     resets_applied = resets_applied + 1;
+  endtask
+
+  // one cycle of rst_n low in test mode, which must act on the edge that samples it
+  task automatic pulse_reset();
+    reset_busy = 1'b1;
+    rst_n = 1'b0;
+    waiting = 1'b0;
+    cycle();
+    rst_n = 1'b1;
+    if (in_ready || out_valid)
+      fail("in_ready or out_valid still high after the edge that sampled the reset pulse");
+
+    cycle();
+    if (!in_ready)
+      fail("in_ready not high on the first edge after the reset pulse");
+
+    // the candidates cut by the pulse are the bench's own, so none was expected
+    drop_in_flight(1'b1);
+    table_generation = 0;
+    last_taken = -1;
+    before_last_taken = -1;
+    reset_busy = 1'b0;
+    resets_applied = resets_applied + 1;
+
+    // nothing from before the pulse may come out
+    repeat (PULSE_QUIET) begin
+      cycle();
+      if (out_valid)
+        fail($sformatf("result word %h offered after the reset pulse", out_data));
+      if (!in_ready)
+        fail("in_ready fell after the reset pulse with no beat presented");
+    end
   endtask
 
   task automatic wait_for_tag(input int tag);
@@ -563,11 +604,42 @@ module pdec_tb;
     logic [87:0] fields;
     int idle;
     int packet;
+    int section_first;
+    int section_candidates;
+    int candidate_start;
+    int wait_cycles;
+    bit replay;
+
+    // the pulse goes into the last section, whose results are all checked
+    section_first = 0;
+    for (int beat = 0; beat < beat_count; beat++)
+      if (beat_memory[beat][66])
+        section_first = beat;
+    section_candidates = 0;
+    candidate_start = -1;
+    replay = 1'b0;
 
     for (int beat = 0; beat < beat_count; beat++) begin
       fields = beat_memory[beat];
       idle = int'(fields[87:72]);
-      if (fields[66])
+
+      // cut the section with a pulse and send it again from its start, without
+      // its own reset, so that any state left by the pulse meets the new traffic
+      if (pulse_pending && beat >= section_first) begin
+        if (beat_opens_candidate[beat]) begin
+          section_candidates = section_candidates + 1;
+          candidate_start = beat;
+        end
+        if (section_candidates == PULSE_CANDIDATE + 1 && beat == candidate_start + PULSE_BEAT) begin
+          pulse_reset();
+          pulse_pending = 1'b0;
+          replay = 1'b1;
+          beat = section_first - 1;
+          continue;
+        end
+      end
+
+      if (fields[66] && !replay)
         apply_reset();
       idle_for(idle);
 
@@ -585,11 +657,16 @@ module pdec_tb;
       in_cfg = fields[64];
       in_last = fields[65];
       in_valid = 1'b1;
+      wait_cycles = 0;
       do begin
         waiting = 1'b1;
         cycle();
+        wait_cycles = wait_cycles + 1;
       end while (!in_fire);
       beats_sent = beats_sent + 1;
+      if (replay && wait_cycles > 1)
+        fail($sformatf("first beat after the reset pulse waited %0d cycles", wait_cycles));
+      replay = 1'b0;
 
       before_last_taken = last_taken;
       last_taken = beat;
@@ -646,6 +723,8 @@ module pdec_tb;
     idle_for(TAIL_CYCLES);
     if (out_valid)
       fail($sformatf("result word %h offered after every expected result arrived", out_data));
+    if (pulse_pending)
+      fail("the vectors leave no place for the test-mode reset pulse");
 
     $display("bench: %0d beats sent, %0d results checked, %0d dropped by %0d resets, %0d cycles",
              beats_sent, results_received, results_dropped, resets_applied - 1, cycle_count);
