@@ -35,6 +35,11 @@ top IR trials             sign-off     -           -      -            -        
 top scan handoff          sign-off     +29.3 ps    0      +9.7 ps      0         -      -               top_scan_handoff.rst
 top sign-off 4            sign-off     +13.1 ps    0      +9.5 ps      0         0      3,222 um2       top_signoff_4.rst
 flat timing 2             sign-off     +19.2 ps    0      +10.4 ps     -         -      -               flat_timing_2.rst
+engine sign-off 8         sign-off     +30.8 ps    0      +15.9 ps     2         0      11,675 um2      engine_signoff_8.rst
+top IR, M8 over the pins  sign-off     -           -      -            -         -      -               top_ir_mesh.rst
+engine sign-off 9         sign-off     +30.8 ps    0      +15.9 ps     2         0      11,675 um2      engine_signoff_8.rst
+top sign-off 5             sign-off     +32.8 ps    0      +9.6 ps      0         0      3,165 um2       top_signoff_5.rst
+flat timing 3             sign-off     +19.2 ps    0      +10.3 ps     -         -      -               flat_timing_3.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
 A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.

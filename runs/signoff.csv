@@ -13,16 +13,16 @@ pdec_engine,synth_cells,69779
 pdec_engine,timed_endpoints,44092
 pdec_engine,wire_length_um,665201
 pdec_top,bench_engine_cycles_per_candidate,1914
-pdec_top,cell_area_um2,3222.08
+pdec_top,cell_area_um2,3165.36
 pdec_top,core_area_um2,315230
 pdec_top,die_area_um2,317809
 pdec_top,excepted_endpoints,4
 pdec_top,exceptions,6
-pdec_top,hold_slack_ns,0.009512
+pdec_top,hold_slack_ns,0.009633
 pdec_top,max_delays_ns,0.943
 pdec_top,period_ns,0.943
-pdec_top,power_mw,500.834
-pdec_top,setup_slack_ns,0.013078
+pdec_top,power_mw,500.734
+pdec_top,setup_slack_ns,0.032791
 pdec_top,synth_cells,8317
 pdec_top,timed_endpoints,19223
-pdec_top,wire_length_um,341032
+pdec_top,wire_length_um,343830
