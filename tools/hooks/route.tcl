@@ -9,9 +9,11 @@ proc routable {report} {
 }
 
 # laypnr repairs on extracted wires in rounds, each routed and extracted again
-proc repair_on_extracted_wires {setup_margin hold_margin rules} {
+# and repairs slew and capacitance there with the margins given
+proc repair_on_extracted_wires {setup_margin hold_margin rules slew_margin cap_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules -exact]
+    -extract_args [list -ext_model_file $rules -exact] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
 # opens, dead ends and rings by metal, and the router's markers, of a routed database
