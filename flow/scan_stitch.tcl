@@ -75,15 +75,25 @@ if {[info procs scan_first_flops] ne ""} {
   }
   set flops [lmap inst $flops {expr {$inst in $first_flops ? [continue] : $inst}}]
 }
-set order [curve_order $flops]
-set length [expr {[llength $order] / $scan_chains}]
-set longer [expr {[llength $order] % $scan_chains}]
+# the members of each chain: a level may order them itself (scan_chain_members); else the curve is cut
+# into equal pieces
+if {[info procs scan_chain_members] ne ""} {
+  set chain_members [scan_chain_members $flops $scan_chains]
+} else {
+  set order [curve_order $flops]
+  set length [expr {[llength $order] / $scan_chains}]
+  set longer [expr {[llength $order] % $scan_chains}]
+  set chain_members {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $length + min($chain, $longer)}]
+    lappend chain_members [lrange $order $first [expr {$first + $length + ($chain < $longer) - 1}]]
+  }
+}
 
 set chain_file [open $build_dir/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance\tinverted"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $length + min($chain, $longer)}]
-  set members [lrange $order $first [expr {$first + $length + ($chain < $longer) - 1}]]
+  set members [lindex $chain_members $chain]
   if {![llength $members]} {
     error "scan chain $chain has no flip-flop"
   }
@@ -144,7 +154,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 close $chain_file
-puts "scan stitch: $scan_chains chains of $length or [expr {$length + 1}] flip-flops"
+puts "scan stitch: $scan_chains chains of [join [lmap members $chain_members {llength $members}] {, }] flip-flops"
 
 # scan enable tree: groups of nearby loads under one buffer, level by level up to the port
 set scan_enable_net [[$block_db findBTerm scan_en] getNet]

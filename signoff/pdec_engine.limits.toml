@@ -27,3 +27,9 @@ macro_mw.fakeram_256x64 = 1.2
 macro_mw.fakeregfile_128x64 = 1.2
 macro_mw.fakeram7_64x256 = 1.2
 macro_mw.fakeram7_256x32 = 1.2
+
+# outline at RTL freeze: 238.0 x 159.3 um, from 53% utilization of the placed engine
+[[goal]]
+figure = "die_area_um2"
+min = 37850
+max = 37950

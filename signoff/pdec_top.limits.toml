@@ -47,3 +47,9 @@ output_ns = [0.0, 0.472]
 [[goal]]
 figure = "bench_engine_cycles_per_candidate"
 max = 2000
+
+# outline at RTL freeze: 797.5 x 398.5 um, from the engine outline, the keep-out and the channels
+[[goal]]
+figure = "die_area_um2"
+min = 317500
+max = 318100

@@ -54,28 +54,30 @@ foreach inst [$block_db getInsts] {
 set trial_core [expr {($trial - 2 * $core_margin) * ($trial / $aspect_ratio - 2 * $core_margin)}]
 set tap_share [expr {$tap_area / $trial_core}]
 
-# core = (macros + growth x cells + hold buffers + taps) / utilization
-set core_area [expr {($macro_area + $cell_growth * $cell_area + $hold_area) / ($target_utilization - $tap_share)}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-
-# the bank row sets the least width
-lassign [macro_size fakeram_256x64] bank_width bank_height
-set pair_width [expr {2 * $bank_width + $macro_channel}]
-set least_width [expr {4 * $pair_width + 3 * $macro_gap}]
-if {$core_height * $aspect_ratio < $least_width} {
-  puts [format "outline: the bank row needs %.2f um, so utilization falls below the target" $least_width]
-  set core_height [expr {$least_width / $aspect_ratio}]
-}
-set core_height [expr {ceil($core_height / 0.54) * 0.54}]
-set core_width [expr {ceil($core_height * $aspect_ratio / 0.432) * 0.432}]
+# the outline is frozen; the netlist's own estimate, (macros + growth x cells + hold buffers + taps)
+# over the target utilization, is only printed against it
+set estimate [expr {($macro_area + $cell_growth * $cell_area + $hold_area) / ($target_utilization - $tap_share)}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_lx $core_margin
 set core_ly $core_margin
 
+# the bank row sets the least width
+lassign [macro_size fakeram_256x64] bank_width bank_height
+set pair_width [expr {2 * $bank_width + $macro_channel}]
+set least_width [expr {4 * $pair_width + 3 * $macro_gap}]
+if {$core_width < $least_width} {
+  error [format "outline: the bank row needs %.2f um, more than the frozen core's %.3f um" $least_width $core_width]
+}
+
 puts [format "outline: macros %.1f um2, cells %.1f um2, %d memory inputs, hold buffers %.1f um2, taps %.2f%% of the core" \
   $macro_area $cell_area $memory_inputs $hold_area [expr {100 * $tap_share}]]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "outline: frozen core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "outline: the netlist asks for %.0f um2 of core at %.0f%%, the frozen core has %.0f um2, which gives %.1f%%" \
+  $estimate [expr {100 * $target_utilization}] [expr {$core_width * $core_height}] \
+  [expr {100 * $target_utilization * $estimate / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]]

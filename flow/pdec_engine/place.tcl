@@ -52,7 +52,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_inner
   }
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
   source flow/design_checks.tcl
   source flow/report_timing.tcl

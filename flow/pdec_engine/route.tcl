@@ -46,7 +46,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -min -digits 1
 
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -78,7 +78,8 @@ if {$::env(ROUTE_STEP) eq "detailed"} {
   }
 
   # extracted wires read hold some 15 ps worse than global routes, so the repair runs again on them
-  repair_on_extracted_wires $routed_setup_margin $hold_margin $platform/rcx_patterns.rules
+  repair_on_extracted_wires $routed_setup_margin $hold_margin $platform/rcx_patterns.rules \
+    $slew_margin $cap_margin
   set markers [detailed_route_num_drvs]
   puts "detailed route: $markers violations"
   if {$markers > 0} {

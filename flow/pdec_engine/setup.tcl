@@ -4,7 +4,9 @@ set sdc_file constraints/pdec_engine_func.sdc
 set sdc_files [dict create func $sdc_file shift constraints/pdec_engine_shift.sdc]
 set extra_libs {}
 
-# outline
+# outline, frozen at RTL freeze (238.032 x 159.300 um die)
+set frozen_core_width 235.872
+set frozen_core_height 157.140
 set target_utilization 0.53
 set cell_growth 1.08
 set aspect_ratio 1.5
@@ -41,7 +43,9 @@ set port_buffer BUFx12f_ASAP7_75t_R
 # placement
 set place_density 0.62
 
-# repair
+# repair: a tenth of every slew and capacitance limit stays in hand
+set slew_margin 10
+set cap_margin 10
 set hold_margin 15
 set routed_setup_margin 5
 

@@ -11,18 +11,22 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set engine_width [expr {[$engine_master getWidth] / double($dbu)}]
 set engine_height [expr {[$engine_master getHeight] / double($dbu)}]
 
-# the lower row ends at the east edge and sets the width; the height follows from the 2:1 outline,
-# and what the two rows leave of it is the spine
+# the outline is frozen; the lower row must still fit between the keep-out and the east edge, and
+# the spine is what the two rows leave of the height
 set core_lx $core_margin
 set core_ly $core_margin
 set lower_x [expr {$lower_row_x - $core_lx}]
-set core_width [expr {ceil(($lower_x + 3 * $engine_width + 2 * $engine_channel) / 0.432) * 0.432}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
-set core_height [expr {round(($die_width / $aspect_ratio - 2 * $core_margin) / 0.54) * 0.54}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set row_width [expr {$lower_x + 3 * $engine_width + 2 * $engine_channel}]
+if {$row_width > $core_width} {
+  error [format "outline: the lower row needs %.3f um, more than the frozen core's %.3f um" $row_width $core_width]
+}
 set spine_height [expr {$core_height - 2 * $engine_height}]
-puts [format "outline: engine %.3f x %.3f um, core %.3f x %.3f um, die %.3f x %.3f um, spine %.2f um" \
-  $engine_width $engine_height $core_width $core_height $die_width $die_height $spine_height]
+puts [format "outline: engine %.3f x %.3f um, frozen core %.3f x %.3f um, die %.3f x %.3f um, spine %.2f um, lower row %.3f um" \
+  $engine_width $engine_height $core_width $core_height $die_width $die_height $spine_height $row_width]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]]

@@ -54,6 +54,47 @@ proc scan_first_flops {flops} {
   lmap item [lrange [lsort -integer -index 0 [lsort -index 1 $keyed]] 0 7] {lindex $item 2}
 }
 
+# the top's flip-flops lie along the spine and in the two regions at its ends, so the chains run in
+# layers: each flip-flop is ranked by its height within its 25 um column, the ranks are cut into twice
+# as many layers as chains, and each chain runs east along one layer and back west along the next,
+# so that no hop crosses the die and both ends stay at the west, near scan_in and the handoff registers
+proc scan_chain_members {flops chains} {
+  set column_width [expr {25 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set columns {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    dict lappend columns [expr {$x / $column_width}] [list $y $x [$inst getName] $inst]
+  }
+  set ranked {}
+  dict for {column members} $columns {
+    set members [lsort -integer -index 0 [lsort -index 2 $members]]
+    set count [llength $members]
+    set position 0
+    foreach member $members {
+      lappend ranked [list [expr {($position + 0.5) / $count}] {*}$member]
+      incr position
+    }
+  }
+  set ranked [lsort -real -index 0 [lsort -index 3 $ranked]]
+  set layers [expr {2 * $chains}]
+  set total [llength $ranked]
+  set result {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set way {}
+    foreach layer [list [expr {2 * $chain}] [expr {2 * $chain + 1}]] {
+      set first [expr {$layer * $total / $layers}]
+      set last [expr {($layer + 1) * $total / $layers - 1}]
+      set members [lsort -integer -index 2 [lsort -index 3 [lrange $ranked $first $last]]]
+      if {$layer % 2} {
+        set members [lreverse $members]
+      }
+      lappend way {*}[lmap member $members {lindex $member 4}]
+    }
+    lappend result $way
+  }
+  return $result
+}
+
 if {$::env(PLACE_STEP) eq "global"} {
   set stage gplace
   set load_from $build_dir/2_floorplan.odb
@@ -68,7 +109,7 @@ if {$::env(PLACE_STEP) eq "global"} {
   # every port that switches meets a buffer first
   buffer_ports -inputs -outputs
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   join_groups
 
   source flow/design_checks.tcl

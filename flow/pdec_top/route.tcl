@@ -50,7 +50,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -min -digits 1
 
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   join_groups
@@ -101,7 +101,8 @@ if {$::env(ROUTE_STEP) eq "detailed"} {
   even_routed_clock_tree $routed_clock_slew $platform/rcx_patterns.rules
 
   # extracted wires read hold worse than global routes, so the repair runs again on them
-  repair_on_extracted_wires $routed_setup_margin $hold_margin $platform/rcx_patterns.rules
+  repair_on_extracted_wires $routed_setup_margin $hold_margin $platform/rcx_patterns.rules \
+    $slew_margin $cap_margin
   set markers [detailed_route_num_drvs]
   puts "detailed route: $markers violations"
   if {$markers > 0} {

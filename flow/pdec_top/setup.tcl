@@ -6,7 +6,9 @@ set engine_views build/pdec_engine/views
 set extra_libs [list $engine_views/pdec_engine_CORNER.lib]
 lappend lef_files $engine_views/pdec_engine.lef
 
-# outline
+# outline, frozen at RTL freeze (797.472 x 398.520 um die)
+set frozen_core_width 795.312
+set frozen_core_height 396.360
 set aspect_ratio 2.0
 set core_margin 1.08
 set keep_out {0 0 60 60}
@@ -42,7 +44,9 @@ set tap_offset 3.0
 set tap_delay_buffer BUFx4_ASAP7_75t_R
 set tap_delay_guess 30.0
 
-# repair
+# repair: a tenth of every slew and capacitance limit stays in hand
+set slew_margin 10
+set cap_margin 10
 set hold_margin 10
 # the sign-off timer reads the scan and port paths at the merger up to 17 ps slower than the
 # router's extraction
