@@ -164,6 +164,7 @@ scan_shift: $(SCAN_DIR)/cells.v
 # flat timing of the final netlists with their parasitics, every mode at SS and FF
 FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_MODES := func shift
+FLAT_ENGINE_SDC_DIR ?= constraints
 
 flat_timing:
 	@mkdir -p $(FLAT_DIR)
@@ -172,6 +173,7 @@ flat_timing:
 	  FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_PARASITICS=spef \
 	  FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
 	  FLAT_ENGINE_SPEF_SS=$(FLAT_ENGINE_SPEF_SS) FLAT_ENGINE_SPEF_FF=$(FLAT_ENGINE_SPEF_FF) \
+	  FLAT_ENGINE_SDC=$(FLAT_ENGINE_SDC_DIR)/pdec_engine_$$mode.sdc FLAT_TABLE=$(FLAT_DIR)/$$mode.tsv \
 	  FLAT_REPORT=$(FLAT_DIR)/$$mode.txt FLAT_VERDICT=$(FLAT_DIR)/$$mode.verdict THREADS=$(CHECK_THREADS) \
 	  $(CHECK_PNR) checks/flat_timing.tcl > $(FLAT_DIR)/$$mode.log 2>&1; \
 	done; \
@@ -179,7 +181,7 @@ flat_timing:
 
 # every check once on a bad input, which it must refuse
 BAD_DIR := $(CHECKS_DIR)/bad
-BAD_CHECKS := $(CHECKS:%=bad-%)
+BAD_CHECKS := $(CHECKS:%=bad-%) bad-flat_budget
 expect_fail = $(MAKE) --no-print-directory -f checks/checks.mk $(1) $(2) && \
   { echo "BAD $(1): passed on a bad input"; exit 1; } || echo "BAD $(1): refused the bad input"
 
@@ -231,3 +233,9 @@ bad-scan_shift: $(SCAN_ENGINE_NETLIST) $(SCAN_DIR)/cells.v
 
 bad-flat_timing:
 	@$(call expect_fail,flat_timing,FLAT_TOP_SPEF=$(BAD_DIR)/missing.spef FLAT_ENGINE_SPEF=$(BAD_DIR)/missing.spef FLAT_DIR=$(BAD_DIR)/flat)
+
+# a result output budget tighter than what the top leaves the farthest instance
+bad-flat_budget:
+	@python3 checks/scratch_copy.py constraints/pdec_engine_func.sdc $(BAD_DIR)/sdc "-max 645 \$$result" "-max 300 \$$result"
+	@cp constraints/pdec_engine_shift.sdc $(BAD_DIR)/sdc/
+	@$(call expect_fail,flat_timing,FLAT_ENGINE_SDC_DIR=$(BAD_DIR)/sdc FLAT_DIR=$(BAD_DIR)/flat_budget)
