@@ -23,10 +23,34 @@ set outputs [get_ports {cin_credit cin_credit_ctx[*] res_valid res_data[*] res_l
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 set_load 8 $outputs
 
-# tester budgets, counted from the mean clock arrival
+# shift budgets, counted from the mean clock arrival: the tester's 4,000 ps at the top's ports, and more
+# where the top adds its own way to the engine (reset bypass, the last engine's scan_out)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 4000 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# candidate bus from the spine
+set candidate [get_ports {cin_valid cin_cfg cin_error cin_ctx[*] cin_llr[*] cin_frozen[*] cin_tag[*] cin_last}]
+set_input_delay {*}$outside -max 4000 $candidate
+set_input_delay {*}$outside -min -30 $candidate
+
+# credit return
+set credit [get_ports {cin_credit cin_credit_ctx[*]}]
+set_output_delay {*}$outside -max 4000 $credit
+set_output_delay {*}$outside -min 0 $credit
+
+# result stream and its credit
+set result [get_ports {res_valid res_data[*] res_last}]
+set_output_delay {*}$outside -max 4000 $result
+set_output_delay {*}$outside -min 0 $result
+set_input_delay {*}$outside -max 4000 [get_ports res_credit]
+set_input_delay {*}$outside -min -40 [get_ports res_credit]
+
+# reset from the spine's reset stages
+set_input_delay {*}$outside -max 5500 [get_ports rst_n]
+set_input_delay {*}$outside -min -10 [get_ports rst_n]
+
+# scan chain hops between the spine and the engines
+set_input_delay {*}$outside -max 4500 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min -60 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 4500 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

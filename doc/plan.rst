@@ -318,8 +318,33 @@ top ``in_*``    377 ps input            requirements
 ``in_ready``    424 ps output           requirements
 top ``out_*``   472 ps output           requirements
 ``out_ready``   424 ps input            requirements
-engine inputs   566 ps input, 0 min     60% of the period for the spine and the top's register
-engine outputs  566 ps output, 0 min    the same share on the way out
+engine inputs   see below               one pair for each port group, set by the rebudget
+engine outputs  see below               the same
 ==============  ======================  ========================================================
 
-Every input of both levels is driven by a BUFx4 (the spine's repeaters for an engine, the demodulator's output buffers for the top), and every output carries 8 fF, about 40 um of M4 and M5 wire at 0.18 fF/um and one flip-flop input. The minimum delays are 0: the register on the far side of a port is clocked at the mean arrival, and its clock-to-output at FF (about 30 ps) covers the 30 ps that sign-off allows between port registers and the mean arrival. In shift mode every data port has 4 ns, 40% of the 10 ns period. The same engine constraint set serves all six instances, and the flat timing run checks it for the nearest and farthest instances.
+Every input of both levels is driven by a BUFx4 (the spine's repeaters for an engine, the demodulator's output buffers for the top), and every output carries 8 fF, about 40 um of M4 and M5 wire at 0.18 fF/um and one flip-flop input. The top's minimum delays are 0: the register on the far side of a port is clocked at the mean arrival, and its clock-to-output at FF (about 30 ps) covers the 30 ps that sign-off allows between port registers and the mean arrival.
+
+The engine's budgets started at 566 ps each way, 60% of the period, with 0 early. The first flat run showed that one set can't serve that way: the top used 629 ps outside the result outputs of ``u_engine_0``, whose slice register stands far east toward the merger, and the spine's registers, clocked some 50 ps before the engines' mean, reached the scan inputs 22 ps before it. The rebudget sets each group's late budget about midway between the most that the top uses outside at SS on the farthest instance and the most that the engine's own port registers can accept, so that both sides keep a margin, and each early budget 30 ps or more below the earliest arrival at FF, which the engine covers with hold buffers at its inputs:
+
+================  ====  ========  ========  ===========================================================
+Port group        Dir   Late      Early     Reason
+================  ====  ========  ========  ===========================================================
+candidate input   in    470 ps    -30 ps    top uses 300 to 370 ps on the farthest instance, the
+                                            engine's input registers accept about 575
+credit return     out   610 ps    0         top needs up to 520 ps, the engine's credit flip-flops
+                                            leave about 700
+result output     out   645 ps    0         top needs up to 629 ps for ``u_engine_0``, the engine's
+                                            result flip-flops leave about 664
+result credit     in    500 ps    -40 ps    top uses up to 342 ps, the engine accepts about 680
+reset             in    560 ps    -10 ps    the spine's reset stages use up to 485 ps on ``u_engine_2``,
+                                            the engine's reset register accepts about 630
+scan input        in    500 ps    -60 ps    hops from the handoff registers and the engine before use
+                                            up to 482 ps, and arrive up to 22 ps before the mean
+scan output       out   640 ps    0         the last engine's ``scan_out`` carries the tester's 377 ps
+                                            to the top's port, 621 ps in all
+shift, reset      in    5,500 ps  -10 ps    the tester's 4,000 ps and the top's reset bypass, up to 4,900
+shift, scan       both  4,500 ps  as func   the tester's 4,000 ps and the way to the top's ``scan_out``
+shift, others     both  4,000 ps  as func   40% of the 10 ns period
+================  ====  ========  ========  ===========================================================
+
+The same engine constraint set serves all six instances, and the flat timing run checks it for the nearest and farthest instances.
