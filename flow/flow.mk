@@ -176,18 +176,23 @@ routed-picture: $(routed_picture_$(BLOCK))
 
 # every level from its sources to GDS, the engine first, then a whole sign-off run of each in the
 # same order, since the top's run reads the engine's; SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# Outside CI: a whole run takes half an hour and up to 36 GB a level.
-# The project's own checks follow, and the feed points of the top's power sources must be those that
-# its floorplan gives.
+# Outside CI: a whole run takes half an hour to an hour and up to 36 GB a level.
+# The project's own checks run beside the engine's sign-off run on four threads, and the top's run
+# waits for both, since it takes the most memory. The feed points of the top's power sources must be
+# those that its floorplan gives.
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 signoff: build/pdec_engine/6_final.gds $(ENGINE_VIEWS)/pdec_engine_SS.lib build/pdec_top/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory -f flow/flow.mk feed-points FEED_POINTS_OUT=build/pdec_top/feed_points.toml && \
 	  cmp build/pdec_top/feed_points.toml signoff/pdec_top.sources.toml || \
 	  { echo "signoff/pdec_top.sources.toml is not what the floorplan gives: run make feed-points"; status=1; }; \
-	signoff run signoff/pdec_engine.toml -j $(THREADS) --out build/signoff/pdec_engine $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/pdec_top.toml -j $(THREADS) --out build/signoff/pdec_top $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -f checks/checks.mk checks || status=1; \
+	mkdir -p build/checks; \
+	$(MAKE) --no-print-directory -f checks/checks.mk checks > build/checks/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/pdec_engine.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdec_engine $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/checks.log; \
+	signoff run signoff/pdec_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdec_top $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # the points where the modem's upper grid feeds the top, for its sign-off configuration
