@@ -66,7 +66,7 @@ endef
 
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: FORCE synth floorplan gplace place clock groute droute route gds picture routed-picture views signoff check-floorplan early ci-flow feed-points
+.PHONY: FORCE synth floorplan gplace place clock groute droute route gds picture routed-picture views signoff check-floorplan early ci-flow feed-points port-groups
 
 build/%/synth.sha: FORCE $$(extra_libs_$$*)
 	$(call content_hash,$(call synth_inputs,$*))
@@ -199,6 +199,14 @@ signoff: build/pdec_engine/6_final.gds $(ENGINE_VIEWS)/pdec_engine_SS.lib build/
 FEED_POINTS_OUT ?= signoff/pdec_top.sources.toml
 feed-points: build/pdec_top/2_floorplan.odb
 	FEED_POINTS_OUT=$(FEED_POINTS_OUT) THREADS=$(THREADS) $(PNR_RUN) flow/pdec_top/feed_points.tcl
+
+# the engine's own slack through each port group at SS and FF, for the rebudget's record
+port-groups: build/pdec_engine/6_final.odb
+	@mkdir -p build/pdec_engine/reports
+	@for mode in func shift; do for corner in SS FF; do \
+	  PORT_MODE=$$mode PORT_CORNER=$$corner PORT_REPORT=build/pdec_engine/reports/port_groups_$${mode}_$$corner.txt THREADS=$(THREADS) \
+	    $(PNR_RUN) flow/port_groups.tcl > build/pdec_engine/logs/port_groups_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  cat build/pdec_engine/reports/port_groups_$${mode}_$$corner.txt; done; done
 
 check-floorplan: build/$(BLOCK)/4_place.odb
 	CHECK_BLOCK=$(BLOCK) CHECK_DB=$< $(PNR_RUN) flow/check_floorplan.tcl
