@@ -21,6 +21,7 @@ module pdec_tb;
   localparam int WINDOW_LAST = 48;
   localparam int WINDOW_RESULTS = WINDOW_LAST - WINDOW_FIRST;
   localparam int ENGINES = 6;
+  localparam int CYCLES_GOAL = 2000;
 
   localparam int TAIL_CYCLES = 400;
 
@@ -38,6 +39,13 @@ module pdec_tb;
   localparam int PULSE_CANDIDATE = 3;
   localparam int PULSE_BEAT = 8;
   localparam int PULSE_QUIET = 32;
+
+  // the list run sends its first burst of 24 candidates of N = 512 again, six places
+  // later. From an idle decoder a burst reaches engine e, context c in the order
+  // e + 6c, so each candidate then decodes one context further on its engine.
+  localparam int RESEND_COUNT = 24;
+  localparam int RESEND_SHIFT = 6;
+  localparam int RESEND_BEATS = 64;
 
   typedef enum int {
     READY_RANDOM,
@@ -112,6 +120,7 @@ module pdec_tb;
   int gap_percent = 0;
   ready_mode_t ready_mode = READY_RANDOM;
   bit measure_window = 1'b0;
+  bit resend_burst = 1'b0;
 
   // vectors
   logic [87:0] beat_memory [BEAT_DEPTH];
@@ -124,6 +133,7 @@ module pdec_tb;
   int packet_tag [PACKET_DEPTH];
   bit packet_may_drop [PACKET_DEPTH];
   int candidate_first [BEAT_DEPTH];
+  int candidate_beats [BEAT_DEPTH];
   bit candidate_complete [BEAT_DEPTH];
   bit beat_opens_candidate [BEAT_DEPTH];
   bit beat_switches_table [BEAT_DEPTH];
@@ -146,6 +156,7 @@ module pdec_tb;
   int window_start = 0;
   int window_end = 0;
   bit pulse_pending = 1'b0;
+  int resend_first = -1;
 
   // cycle state
   int cycle_count = 0;
@@ -228,6 +239,13 @@ module pdec_tb;
     return -1;
   endfunction
 
+  function automatic bit burst_at(input int first);
+    for (int index = first; index < first + RESEND_COUNT; index++)
+      if (candidate_beats[index] != RESEND_BEATS || !candidate_complete[index] || beat_packet[candidate_first[index]] < 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // settings from the test name
   task automatic setup();
     if (!$value$plusargs("test=%s", test_name))
@@ -254,6 +272,8 @@ module pdec_tb;
       end
       "hold_out":
         ready_mode = READY_HOLD;
+      "list":
+        resend_burst = 1'b1;
       "smoke", "cfg_change", "malformed", "early_term", "random_mix":
         gap_percent = 10;
       default: ;
@@ -340,12 +360,15 @@ module pdec_tb;
         beat_opens_config[index] = fields[64];
         if (open_is_candidate) begin
           candidate_first[candidate_count] = index;
+          candidate_beats[candidate_count] = 0;
           candidate_complete[candidate_count] = 1'b0;
           beat_opens_candidate[index] = 1'b1;
           candidate_count = candidate_count + 1;
         end
       end
-      if (!open_is_candidate) begin
+      if (open_is_candidate) begin
+        candidate_beats[candidate_count - 1] = candidate_beats[candidate_count - 1] + 1;
+      end else begin
         config_beats = config_beats + 1;
         if (!fields[64])
           config_broken = 1'b1;
@@ -383,6 +406,16 @@ module pdec_tb;
         beat_packet[candidate_first[index]] = packet;
         packet = packet + 1;
       end
+    end
+
+    // burst to send again
+    if (resend_burst) begin
+      for (int first = 0; first + RESEND_COUNT <= candidate_count && resend_first < 0; first++)
+        if (burst_at(first))
+          resend_first = first;
+      if (resend_first < 0)
+        fail($sformatf("%s has no burst of %0d candidates of %0d beats to send again",
+                       beat_file, RESEND_COUNT, RESEND_BEATS));
     end
 
     $display("bench: %s, %0d beats, %0d candidates, %0d result packets, seed %0d",
@@ -599,11 +632,54 @@ module pdec_tb;
     end
   endtask
 
+  // one beat on the ingress, then junk on the bus
+  task automatic present_beat(input int beat, output int wait_cycles);
+    logic [87:0] fields;
+    int packet;
+
+    fields = beat_memory[beat];
+    if (beat_opens_candidate[beat])
+      wait_for_tag(int'(fields[63:56]));
+
+    in_llr = fields[47:0];
+    in_frozen = fields[55:48];
+    in_tag = fields[63:56];
+    in_cfg = fields[64];
+    in_last = fields[65];
+    in_valid = 1'b1;
+    wait_cycles = 0;
+    do begin
+      waiting = 1'b1;
+      cycle();
+      wait_cycles = wait_cycles + 1;
+    end while (!in_fire);
+    beats_sent = beats_sent + 1;
+
+    before_last_taken = last_taken;
+    last_taken = beat;
+    beat_generation[beat] = table_generation;
+    packet = beat_packet[beat];
+    if (packet >= 0) begin
+      in_flight[packet_tag[packet]] = packet;
+      in_flight_generation[packet_tag[packet]] = table_generation;
+      in_flight_count = in_flight_count + 1;
+    end
+    if (beat_switches_table[beat])
+      table_generation = table_generation + 1;
+
+    // the bus carries junk between beats, which the decoder must ignore
+    in_valid = 1'b0;
+    in_llr = 48'({next_random(), next_random()});
+    in_frozen = 8'(next_random());
+    in_tag = 8'(next_random());
+    in_cfg = 1'(next_random());
+    in_last = 1'(next_random());
+  endtask
+
   // ingress
   task automatic send_beats();
     logic [87:0] fields;
     int idle;
-    int packet;
     int section_first;
     int section_candidates;
     int candidate_start;
@@ -648,45 +724,30 @@ module pdec_tb;
         if (next_random() % 100 < gap_percent)
           idle_for(1 + int'(next_random() % 4));
 
-      if (beat_opens_candidate[beat])
-        wait_for_tag(int'(fields[63:56]));
-
-      in_llr = fields[47:0];
-      in_frozen = fields[55:48];
-      in_tag = fields[63:56];
-      in_cfg = fields[64];
-      in_last = fields[65];
-      in_valid = 1'b1;
-      wait_cycles = 0;
-      do begin
-        waiting = 1'b1;
-        cycle();
-        wait_cycles = wait_cycles + 1;
-      end while (!in_fire);
-      beats_sent = beats_sent + 1;
+      present_beat(beat, wait_cycles);
       if (replay && wait_cycles > 1)
         fail($sformatf("first beat after the reset pulse waited %0d cycles", wait_cycles));
       replay = 1'b0;
+    end
+  endtask
 
-      before_last_taken = last_taken;
-      last_taken = beat;
-      beat_generation[beat] = table_generation;
-      packet = beat_packet[beat];
-      if (packet >= 0) begin
-        in_flight[packet_tag[packet]] = packet;
-        in_flight_generation[packet_tag[packet]] = table_generation;
-        in_flight_count = in_flight_count + 1;
-      end
-      if (beat_switches_table[beat])
-        table_generation = table_generation + 1;
+  // the burst again from an idle decoder, back to back
+  task automatic resend();
+    int candidate;
+    int beat;
+    int wait_cycles;
 
-      // the bus carries junk between beats, which the decoder must ignore
-      in_valid = 1'b0;
-      in_llr = 48'({next_random(), next_random()});
-      in_frozen = 8'(next_random());
-      in_tag = 8'(next_random());
-      in_cfg = 1'(next_random());
-      in_last = 1'(next_random());
+    while (in_flight_count > 0) begin
+      waiting = 1'b1;
+      cycle();
+    end
+    idle_for(TAIL_CYCLES);
+
+    for (int slot = 0; slot < RESEND_COUNT; slot++) begin
+      candidate = resend_first + (slot + RESEND_COUNT - RESEND_SHIFT) % RESEND_COUNT;
+      beat = candidate_first[candidate];
+      for (int index = 0; index < RESEND_BEATS; index++)
+        present_beat(beat + index, wait_cycles);
     end
   endtask
 
@@ -712,6 +773,7 @@ module pdec_tb;
 
   task automatic finish_run();
     int window_cycles;
+    int window_figure;
 
     if (ready_mode == READY_HOLD)
       hold_until_quiet();
@@ -734,8 +796,10 @@ module pdec_tb;
         fail($sformatf("only %0d results, the throughput window needs %0d", results_received, WINDOW_LAST));
       window_cycles = window_end - window_start;
       $display("bench: results %0d to %0d in %0d cycles", WINDOW_FIRST, WINDOW_LAST, window_cycles);
-      $display("FIGURE engine_cycles_per_candidate %0d",
-               (window_cycles * ENGINES + WINDOW_RESULTS / 2) / WINDOW_RESULTS);
+      window_figure = (window_cycles * ENGINES + WINDOW_RESULTS / 2) / WINDOW_RESULTS;
+      $display("FIGURE engine_cycles_per_candidate %0d", window_figure);
+      if (window_figure > CYCLES_GOAL)
+        fail($sformatf("%0d cycles per candidate, over the goal of %0d", window_figure, CYCLES_GOAL));
     end
 
     $display("BENCH PASS");
@@ -747,6 +811,8 @@ module pdec_tb;
     load_vectors();
     apply_reset();
     send_beats();
+    if (resend_burst)
+      resend();
     finish_run();
   end
 
