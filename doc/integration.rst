@@ -1,37 +1,323 @@
-Integration notes
-=================
+Integration
+===========
 
-``pdec_top`` is a hard block for the modem's baseband. It is delivered as GDS with a LEF abstract, a Liberty timing model per corner, the routed netlist, SPEF and the SDC of each mode. Inside it the six engines are hardened once and placed six times.
+``pdec_top`` is a hard block for the modem's baseband in ASAP7. It runs on one clock of 1.06 GHz (943 ps) and is closed at SS, 0.63 V, 100 C with 5% OCV, with hold also met at FF. Inside it six copies of one hardened engine, ``pdec_engine``, sit in two rows around a spine of top logic. The block is delivered with the views listed under Hand-off files. The ports and their protocol are described in the interface chapter, and this chapter gives what is needed to place, power, clock, time and test the block.
 
-Placement in the modem
-----------------------
+Outline
+-------
 
-The block's outline is a 2:1 rectangle (see the floorplan section of the plan for its size). Its south-west corner has a 60 x 60 um keep-out for the modem PLL and its loop filter: the block places nothing and routes no signal there. ``clk`` enters on the west edge just above the keep-out, next to the ingress pins. The egress pins are on the east edge, so the result receiver sits to the east.
+Both outlines were frozen at RTL freeze.
 
-Signals use M1 to M7. M8 and M9 carry the block's power mesh, which expects the modem's upper grid to feed it from M9 at the points that the power section of the plan gives. The IR-drop budget is 2.5% at the top and 0.5% inside an engine, 3% in all, judged at SS.
+===============  ===================  ===================  ==========================================
+Level            Die (um)             Core, x and y (um)   Layers
+===============  ===================  ===================  ==========================================
+``pdec_top``     797.472 x 398.520    1.080 to 796.392,    signals M2 to M7, supply M8 and M9
+                                      1.080 to 397.440
+``pdec_engine``  238.032 x 159.300    1.080 to 236.952,    signals M2 to M6, supply pins M6
+                                      1.080 to 158.220
+===============  ===================  ===================  ==========================================
 
-Clock and reset
----------------
+M1 carries the cells' pins and no routing at either level. The engines are placed as follows, with the lower-left corner of each outline in the top's coordinates:
 
-The block has one clock, ``clk``, at 1.06 GHz from the modem PLL, with no other clock and no clock output. ``rst_n`` may be driven from any source: it is synchronised inside, and both its assertion and its release act on clock edges. Hold it low for at least 4 cycles. The reset figures are in the interface chapter.
+===============  ===========  ====================  ==========================================
+Instance         Orientation  Lower-left (um)       Ports
+===============  ===========  ====================  ==========================================
+``u_engine_0``   R0           1.104, 238.140        down, toward the spine
+``u_engine_1``   R0           249.120, 238.140      down
+``u_engine_2``   R0           497.136, 238.140      down
+``u_engine_3``   MX           62.016, 1.080         up, toward the spine
+``u_engine_4``   MX           310.032, 1.080        up
+``u_engine_5``   MX           558.096, 1.080        up
+===============  ===========  ====================  ==========================================
+
+The spine between the rows is 77.760 um high (y 160.380 to 238.140), and the engines of a row stand 9.984 um apart. The top logic fills the spine, the region above the keep-out at the west end and the region east of the upper row.
+
+Keep-out
+~~~~~~~~
+
+The south-west corner, x and y from 0 to 60 um, is kept out for the modem's PLL and its loop filter. It has no placement rows, no cells and no taps, and M1 to M7 are obstructed over it, so no signal wire of the block passes there. The block's M8 and M9 supply straps do cross it (see Power). Nothing else of the block reaches into it.
+
+Pins
+----
+
+Every signal pin is a 0.084 x 0.024 um shape on M4, 0.084 um deep from the die edge, at x 0 to 0.084 on the west edge and x 797.388 to 797.472 on the east edge. The north and south edges carry no signal pin. The spans below were read from the routed layout of the top and give the y range covered by the pins of each bus. The floorplan keeps each group inside the region in the last column, and the exact positions can move within it when the layout is rebuilt, so the hand-off LEF is the reference.
+
+==============  ================================  ====  =====  ======================  ==================
+Interface       Ports                             Dir   Edge   Span, y (um)            Region, y (um)
+==============  ================================  ====  =====  ======================  ==================
+clock           ``clk``                           in    west   63.936 to 63.960        62 to 64
+ingress         ``in_llr[47:0]``                  in    west   174.432 to 191.928      64 to 224.14
+ingress         ``in_frozen[7:0]``                in    west   189.984 to 190.872      64 to 224.14
+ingress         ``in_tag[7:0]``                   in    west   190.176 to 192.600      64 to 224.14
+ingress         ``in_last``                       in    west   190.368 to 190.392      64 to 224.14
+ingress         ``in_cfg``                        in    west   191.136 to 191.160      64 to 224.14
+ingress         ``in_ready``                      out   west   192.000 to 192.024      64 to 224.14
+ingress         ``in_valid``                      in    west   192.672 to 192.696      64 to 224.14
+reset           ``rst_n``                         in    west   205.056 to 205.080      64 to 224.14
+test            ``scan_en``                       in    west   181.248 to 181.272      64 to 224.14
+test            ``test_mode``                     in    west   181.344 to 181.368      64 to 224.14
+test            ``scan_in[7:0]``                  in    west   235.392 to 236.088      226.14 to 236.14
+test            ``scan_out[7:0]``                 out   east   162.432 to 163.128      162.38 to 396.52
+egress          ``out_valid``                     out   east   200.448 to 200.472      162.38 to 396.52
+egress          ``out_ready``                     in    east   200.544 to 200.568      162.38 to 396.52
+egress          ``out_last``                      out   east   200.640 to 200.664      162.38 to 396.52
+egress          ``out_data[63:0]``                out   east   200.736 to 227.352      162.38 to 396.52
+==============  ================================  ====  =====  ======================  ==================
+
+The ingress pins interleave within 174.432 to 192.696 um. The demodulator therefore sits to the west and the result receiver to the east. The engine's own pins lie on its spine edge on M5, and its supply pins are its M6 straps.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and no power domains or switches. Its supply pins are its M9 straps, which the modem's upper grid is expected to feed from above.
+
+======  =====  ======  ========  ======================================  ==================
+Net     Layer  Straps  Width     Centre lines, x (um)                    Length, y (um)
+======  =====  ======  ========  ======================================  ==================
+VDD     M9     37      1.8 um    16.880 + 21.6 k, k = 0 to 36            1.071 to 397.449
+VSS     M9     37      1.8 um    6.080 + 21.6 k, k = 0 to 36             1.071 to 397.449
+======  =====  ======  ========  ======================================  ==================
+
+Below the pins the grid has these straps:
+
+========  ==========  ===========  ==============================================================
+Layer     Direction   Width        Arrangement
+========  ==========  ===========  ==============================================================
+M9        vertical    1.8 um       VDD and VSS in turn every 10.8 um (the pins above)
+M8        horizontal  1.6 um       VDD and VSS in turn every 2.7 um over the whole die, 147 in all,
+                                   centred over the engines' M6 pins
+M7        vertical    0.544 um     one pair every 10.8 um, over each engine a VDD and a VSS strap
+                                   0.35 um either side of its centre line
+M6        horizontal  0.288 um     engine supply pins, VDD and VSS in turn every 2.7 um, and the
+                                   top cells' own straps at 5.4 um
+M5        vertical    0.12 um      top cells, 5.4 um pitch (0.312 um inside the engines)
+M1, M2    horizontal  0.018 um     rails of every row
+========  ==========  ===========  ==============================================================
+
+M8 and M9 carry no signal.
+
+Feed points
+~~~~~~~~~~~
+
+The IR-drop figures below assume the modem's upper grid as the block's sign-off models it, with straps running east to west, one for each net every 43.2 um, each joined to every M9 strap of its net that it crosses. A grid that feeds the M9 straps at least at these points, with no more resistance above them, keeps the figures.
+
+======  ====================================  ====  ===========  ======
+Net     Upper grid straps, y (um)             Rows  M9 straps    Points
+======  ====================================  ====  ===========  ======
+VDD     16.880 + 43.2 k, k = 0 to 8           9     37           333
+VSS     6.080 + 43.2 k, k = 0 to 9            10    37           370
+======  ====================================  ====  ===========  ======
+
+``make feed-points`` writes the points from the top's floorplan.
+
+IR drop
+~~~~~~~
+
+The static IR-drop limit of 3% is shared as 2.5% at the top and 0.5% inside an engine, because the two drops add. Both are judged at SS with the power of the same runs.
+
+========  ======  =================  =================  ==============================  ==================
+Level     Share   VDD                VSS                Worst place                     Run
+========  ======  =================  =================  ==============================  ==================
+top       2.5%    2.25% (14.2 mV)    1.65% (10.4 mV)    ``u_engine_2`` (VDD),           top sign-off 5
+                                                        ``u_engine_4`` (VSS)
+engine    0.5%    0.443%             0.445%             between the third and fourth    engine sign-off 9
+                                                        pair of banks
+sum       3%      2.70%              2.10%
+========  ======  =================  =================  ==============================  ==================
+
+The top's analysis feeds each engine's M6 pins with the engine's own power of 83.1 mW. The block draws 500.7 mW at SS (top sign-off 5).
+
+Clock
+-----
+
+``clk`` is the only clock. It enters on the west edge just above the keep-out and feeds a trunk along the spine to a tap beside each engine's clock pin, and every top register hangs on its nearest tap. The block has no clock output. The constraints drive ``clk`` with a BUFx4 and count 28 ps of setup and 8 ps of hold uncertainty.
+
+The port budgets count from the mean clock arrival at the registers that drive and take the ports. For its own registers on these interfaces to be balanced with the block's, the modem must bring ``clk`` to the block's pin earlier by the latency below:
+
+======  ====================================  ==========================  ===================
+Corner  Mean latency, pin to port registers   Spread at port registers    Run
+======  ====================================  ==========================  ===================
+SS      891 ps                                38.1 ps (limit 47.2 ps)     top sign-off 5
+TT      given by the release run              given by the release run
+FF      given by the release run              given by the release run
+======  ====================================  ==========================  ===================
+
+The worst clock slew inside the block is 23.9 ps (top sign-off 5).
+
+Reset
+-----
+
+``rst_n`` is active low and may come from any source, since a two-flip-flop synchroniser samples it. Its path from the pin is bound to one period without clock latency and has no hold requirement. In functional operation it must stay low for at least 4 cycles of ``clk``. In test mode one cycle is a complete reset. The edges on which each event takes effect, and what a reset drops and restores, are given in the Reset section of the interface chapter.
+
+=====================  ==============================================  ==============================================
+Port                   During reset                                    After release
+=====================  ==============================================  ==============================================
+``in_ready``           low from edge 7 after ``rst_n`` is sampled low  high from edge 7 after ``rst_n`` is sampled
+                                                                       high
+``out_valid``          low from edge 7                                 low until the first result
+``out_data``,          not reset, meaningless while ``out_valid`` is   the same
+``out_last``           low
+``scan_out``           the last register of each chain                 the same, meaningless outside test
+=====================  ==============================================  ==============================================
+
+A beat taken on the last edge before ``in_ready`` falls is dropped, and no port transfers while the logic behind it is in reset.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers, at SS, 0.63 V, 100 C:
+The budgets below are the time outside the block, counted from the mean clock arrival at its registers, at SS with 5% OCV on cells and nets, 28 ps setup and 8 ps hold uncertainty. Every input is driven by a BUFx4 and every output carries 8 fF. An early budget of 0 means that the modem's register on the far side, clocked at the mean arrival, covers hold with its own clock-to-output.
 
-================  ========================  ===================================
-Ports             Budget outside the block  Meaning
-================  ========================  ===================================
-``in_*``          377 ps input delay        demodulator launch to block pin
-``in_ready``      424 ps output delay       block pin to demodulator capture
-``out_*``         472 ps output delay       block pin to receiver capture
-``out_ready``     424 ps input delay        receiver launch to block pin
-================  ========================  ===================================
+Top
+~~~
 
-Every output comes straight from a flip-flop and every input goes into one through little logic, so the neighbours see a plain registered interface.
+Functional mode, 943 ps, ``scan_en`` and ``test_mode`` at 0:
 
-Test
-----
+=================================================  ===  ===========  ===========  ============================================
+Ports                                              Dir  Late         Early        Reason
+=================================================  ===  ===========  ===========  ============================================
+``in_valid``, ``in_llr``, ``in_frozen``,           in   377 ps       0            demodulator launch to the pin
+``in_tag``, ``in_cfg``, ``in_last``
+``in_ready``                                       out  424 ps       0            pin to demodulator capture
+``out_valid``, ``out_data``, ``out_last``          out  472 ps       0            pin to receiver capture
+``out_ready``                                      in   424 ps       0            receiver launch to the pin
+``scan_in``                                        in   377 ps       0            tester's share, for capture at speed
+``scan_out``                                       out  377 ps       0            tester's share, for capture at speed
+``rst_n``                                          in   943 ps       not timed    sampled only by the synchroniser, counted
+                                                                                  from the pin without clock latency
+``scan_en``, ``test_mode``                         in   constant 0   constant 0   static in functional operation
+=================================================  ===  ===========  ===========  ============================================
 
-``test_mode`` and ``scan_en`` are 0 in operation. Scan uses eight chains from ``scan_in`` on the west edge to ``scan_out`` on the east edge, shifted at up to 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. Capture runs at the functional clock with ``scan_en`` = 0 and ``test_mode`` = 1. In test mode the reset follows ``rst_n`` directly.
+In shift mode (10 ns, ``scan_en`` and ``test_mode`` at 1) every port but these two has 4 ns late and 0 early, 40% of the period. Against these budgets the top's worst setup slack is +32.8 ps at SS, on the scan input of a merger word register, and its worst hold slack +9.6 ps at FF (top sign-off 5).
+
+Engine constraint set
+~~~~~~~~~~~~~~~~~~~~~
+
+One constraint set serves all six engine instances. It is the engine's budget against the spine and sets the timing of the engine's hand-off views. The table gives the set after its one rebudget, whose reasons are in the timing budgets of the plan.
+
+=================  ============================================  ====  ========  =======  ==========================================
+Port group         Ports                                         Dir   Late      Early    Reason
+=================  ============================================  ====  ========  =======  ==========================================
+candidate input    ``cin_valid``, ``cin_cfg``, ``cin_error``,    in    470 ps    -30 ps   midway between the spine's use on the
+                   ``cin_ctx``, ``cin_llr``, ``cin_frozen``,                              farthest instance and what the engine's
+                   ``cin_tag``, ``cin_last``                                              input registers accept
+result credit      ``res_credit``                                in    500 ps    -40 ps   as the candidate input
+reset              ``rst_n``                                     in    560 ps    -10 ps   as the candidate input
+scan input         ``scan_in``                                   in    500 ps    -60 ps   as the candidate input
+credit return      ``cin_credit``, ``cin_credit_ctx``            out   610 ps    0        midway between the spine's need and what
+                                                                                          the engine's flip-flops leave
+result output      ``res_valid``, ``res_data``, ``res_last``     out   645 ps    0        as the credit return
+scan output        ``scan_out``                                  out   640 ps    0        the tester's 377 ps at the top's port
+                                                                                          and the way there from the last engine
+reset, shift       ``rst_n``                                     in    5,500 ps  -10 ps   the tester's 4,000 ps and the reset bypass
+scan, shift        ``scan_in``, ``scan_out``                     both  4,500 ps  as func  the tester's 4,000 ps and the way to
+                                                                                          the top's ``scan_out``
+others, shift      all other ports above                         both  4,000 ps  as func  40% of the 10 ns shift period
+=================  ============================================  ====  ========  =======  ==========================================
+
+``scan_en`` and ``test_mode`` are constant in each mode. The flat run judges every instance against this set, by the time used outside each port group (budget slack) beside the path slack, in both modes at SS and FF.
+
+Scan and test
+-------------
+
+Every flip-flop of the block is a scan flip-flop, and the memories are in no chain. The eight chains run from the west edge to the east edge. Chain k starts at ``scan_in[k]`` on one of the top flip-flops nearest the pins, passes the top's flip-flops to the handoff register ``scan_handoff_q[k]``, then runs through chain k of the engines in the order 0, 3, 1, 4, 2 and 5, and leaves at ``scan_out[k]``. Every chain is non-inverting from pin to pin.
+
+==========  ======================  ======================  ==========
+Chains      Top flip-flops          Each engine's chain     Length
+==========  ======================  ======================  ==========
+0 to 6      562                     1,296                   8,338
+7           561                     1,295                   8,331
+==========  ======================  ======================  ==========
+
+The top has 4,495 scan flip-flops (top scan handoff) and each engine 10,367, split as evenly as the eight chains allow (trial synthesis and placement), 66,697 in all. One full load takes 8,338 shift cycles, 83.4 us at the 100 MHz shift clock.
+
+=============  ==============  ===============  ==========  ================================================
+Operation      ``scan_en``     ``test_mode``    Clock       Timed as
+=============  ==============  ===============  ==========  ================================================
+shift          1               1                100 MHz     shift mode, 4 ns in and out
+capture        0               0 or 1           943 ps      functional mode, ``scan_in`` and ``scan_out``
+                                                            at 377 ps
+=============  ==============  ===============  ==========  ================================================
+
+``scan_en`` selects every flip-flop's scan input and enables every clock gate through a buffer tree, and is never registered. ``test_mode`` changes only the reset. With ``test_mode`` at 1 the synchroniser and every stage of the reset pipeline, the engines' stages included, are bypassed, so that ``rst_n`` acts on the next edge and scan patterns control the reset. That path from ``rst_n`` to the registers is timed at 943 ps only with ``test_mode`` at 0, so ``rst_n`` must not change in a cycle that is captured at speed with ``test_mode`` at 1.
+
+Hand-off files
+--------------
+
+``make handoff`` writes ``build/handoff/``, building first whatever it needs. Every file is made from the same commit, which the manifest records.
+
+====================  =======================================  =========================  ==============================
+Contents              Levels                                   Views                      Built by
+====================  =======================================  =========================  ==============================
+GDS                   engine, and the top with the six         one each                   ``make handoff``, from
+                      engines merged                                                      ``make BLOCK=... gds``
+LEF abstract          engine, top                              one each                   ``make handoff``, the
+                                                                                          engine's from ``make views``
+Liberty               engine, top                              SS, TT and FF              ``make handoff``, the
+                                                                                          engine's from ``make views``
+routed netlist        engine, top                              one each                   ``make handoff``, from
+                                                                                          ``make BLOCK=... route``
+SPEF                  engine, top                              one per corner             ``make handoff``
+SDC                   engine, top                              ``func`` and ``shift``     ``make handoff``
+flat timing reports   top with all six engines                 both modes at SS and FF    ``make handoff``
+manifest              every file above                         size, sha256, commit       ``make handoff``
+====================  =======================================  =========================  ==============================
+
+Estimates and models
+--------------------
+
+The memories are the kit's abstract macros (``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeram7_64x256`` and ``fakeram7_256x32``), 14 in each engine and 84 in the block. The kit ships no drawing of them, so they are empty cells in the GDS with their pins in the LEF, and the DRC of both levels takes them as black boxes. The testbench uses its own models of them, because the kit's models are wrong or empty. These figures rest on estimates or on those models:
+
+=======================  ========================================================  ==============================
+Figure                   Rests on                                                  Run
+=======================  ========================================================  ==============================
+power, 500.7 mW block,   1.2 mW for every memory, 100.8 mW of the block's power    top sign-off 5,
+83.1 mW per engine                                                                 engine sign-off 9
+IR drop, every figure    the same power, and the upper grid as modelled under      top sign-off 5,
+                         Feed points                                               engine sign-off 9
+memory timing            one typical view for every corner, with a derate of 10%   every timing run
+                         late and early, twice the cells'
+memory hold              about 50 ps at every corner, covered by five BUFx2 on     Plan, Floorplan
+                         every memory input
+=======================  ========================================================  ==============================
+
+DRC classes left
+~~~~~~~~~~~~~~~~
+
+Both levels are free of DRC markers outside the rule classes that stock blocks of the kit break too. Those classes are counted apart from the faults and left, because the stock blocks show the same markers. At engine sign-off 9 the engine counted 86,035 such markers, and at top sign-off 5 the top counted 753,010, of which 305,497 in V7.M8.AUX.2.
+
+=======  ======================  ===========================================  ==========================
+Level    Rule                    Where                                        Markers
+=======  ======================  ===========================================  ==========================
+engine   V2.M3.AUX.2             via arrays of the supply grid                given by the release run
+engine   V4.M5.AUX.2             via arrays of the supply grid                given by the release run
+engine   V5.M6.AUX.2             via arrays of the supply grid                given by the release run
+top      V7.M8.AUX.2             V7 arrays where M7 straps cross M8 straps,   given by the release run
+                                 whose cuts must be as wide as the M8
+top      other classes           given by the release run                     given by the release run
+=======  ======================  ===========================================  ==========================
+
+Known limitations
+-----------------
+
+===========================================================  ====================================  ==============================
+Limitation                                                   Figure                                Run
+===========================================================  ====================================  ==============================
+The top's IR drop is close to its share and holds only       2.25% of 2.5% on VDD                  top sign-off 5
+with the upper grid feeding at every point of Feed points
+Power and IR drop rest on the estimate of 1.2 mW for         100.8 mW of 500.7 mW                  top sign-off 5
+every memory
+Memory timing comes from one typical view with a doubled     engine setup +30.8 ps at SS, hold     engine sign-off 9
+derate                                                       +15.9 ps at FF
+The engine constraint set has not been rebudgeted from       least port slack +58.5 ps setup,      flat timing 3
+the flat timing                                              +39.7 ps hold
+The clock latency is recorded at SS only                     891 ps                                top sign-off 5
+DRC ran on the windows that the sign-off draws, not on       77 of 384 windows (engine),           engine sign-off 9,
+the whole die                                                640 of 3,200 (top)                    top sign-off 5
+The memories are empty cells in the GDS and black boxes      84 memories                           engine sign-off 9
+in DRC
+Antenna rules and scan fault coverage were not judged,       not applicable at sign-off            engine sign-off 9,
+and no test patterns are delivered                                                                 top sign-off 5
+Four of the top's 30 mutants survive, and none changes what   26 of 30 caught                       top sign-off 5
+the ports show in functional operation
+The worst slew inside the top is close to its limit          318.1 ps against 320 ps               top sign-off 5
+===========================================================  ====================================  ==============================
