@@ -118,14 +118,14 @@ The static IR-drop limit of 3% is shared as 2.5% at the top and 0.5% inside an e
 ========  ======  =================  =================  ==============================  ==================
 Level     Share   VDD                VSS                Worst place                     Run
 ========  ======  =================  =================  ==============================  ==================
-top       2.5%    2.25% (14.2 mV)    1.65% (10.4 mV)    ``u_engine_2`` (VDD),           top sign-off 5
+top       2.5%    2.25% (14.2 mV)    1.65% (10.4 mV)    ``u_engine_2`` (VDD),           top sign-off 6
                                                         ``u_engine_4`` (VSS)
-engine    0.5%    0.443%             0.445%             between the third and fourth    engine sign-off 9
-                                                        pair of banks
-sum       3%      2.70%              2.10%
+engine    0.5%    0.442%             0.418%             at the channel buffer           engine sign-off 10
+                                                        ``u_input.u_chan_0``
+sum       3%      2.69%              2.07%
 ========  ======  =================  =================  ==============================  ==================
 
-The top's analysis feeds each engine's M6 pins with the engine's own power of 83.1 mW. The block draws 500.7 mW at SS (top sign-off 5).
+The top's analysis feeds each engine's M6 pins with the engine's own power of 83.0 mW. The block draws 500.6 mW at SS (top sign-off 6).
 
 Clock
 -----
@@ -137,12 +137,12 @@ The port budgets count from the mean clock arrival at the registers that drive a
 ======  ====================================  ==========================  ===================
 Corner  Mean latency, pin to port registers   Spread at port registers    Run
 ======  ====================================  ==========================  ===================
-SS      891 ps                                38.1 ps (limit 47.2 ps)     top sign-off 5
-TT      given by the release run              given by the release run
-FF      given by the release run              given by the release run
+SS      998 ps                                46.5 ps (limit 47.2 ps)     top sign-off 6
+TT      730 ps                                39.5 ps                     top sign-off 6
+FF      576 ps                                35.5 ps                     top sign-off 6
 ======  ====================================  ==========================  ===================
 
-The worst clock slew inside the block is 23.9 ps (top sign-off 5).
+The worst clock slew inside the block is 23.0 ps at TT (top sign-off 6). Inside each engine the mean latency from its clock pin to its registers is 332 ps at SS, 232 ps at TT and 177 ps at FF (engine sign-off 10).
 
 Reset
 -----
@@ -187,7 +187,7 @@ Ports                                              Dir  Late         Early      
 ``scan_en``, ``test_mode``                         in   constant 0   constant 0   static in functional operation
 =================================================  ===  ===========  ===========  ============================================
 
-In shift mode (10 ns, ``scan_en`` and ``test_mode`` at 1) every port but these two has 4 ns late and 0 early, 40% of the period. Against these budgets the top's worst setup slack is +32.8 ps at SS, on the scan input of a merger word register, and its worst hold slack +9.6 ps at FF (top sign-off 5).
+In shift mode (10 ns, ``scan_en`` and ``test_mode`` at 1) every port but these two has 4 ns late and 0 early, 40% of the period. Against these budgets the top's worst setup slack is +46.9 ps at SS, on a functional path inside the merger, and its worst hold slack +9.2 ps at FF, on a scan hop (top sign-off 6).
 
 Engine constraint set
 ~~~~~~~~~~~~~~~~~~~~~
@@ -224,8 +224,9 @@ Every flip-flop of the block is a scan flip-flop, and the memories are in no cha
 ==========  ======================  ======================  ==========
 Chains      Top flip-flops          Each engine's chain     Length
 ==========  ======================  ======================  ==========
-0 to 6      562                     1,296                   8,338
-7           561                     1,295                   8,331
+0           561                     1,296                   8,337
+1 to 6      562                     1,296                   8,338
+7           562                     1,295                   8,332
 ==========  ======================  ======================  ==========
 
 The top has 4,495 scan flip-flops (top scan handoff) and each engine 10,367, split as evenly as the eight chains allow (trial synthesis and placement), 66,697 in all. One full load takes 8,338 shift cycles, 83.4 us at the 100 MHz shift clock.
@@ -270,10 +271,10 @@ The memories are the kit's abstract macros (``fakeram_256x64``, ``fakeregfile_12
 =======================  ========================================================  ==============================
 Figure                   Rests on                                                  Run
 =======================  ========================================================  ==============================
-power, 500.7 mW block,   1.2 mW for every memory, 100.8 mW of the block's power    top sign-off 5,
-83.1 mW per engine                                                                 engine sign-off 9
-IR drop, every figure    the same power, and the upper grid as modelled under      top sign-off 5,
-                         Feed points                                               engine sign-off 9
+power, 500.6 mW block,   1.2 mW for every memory, 100.8 mW of the block's power    top sign-off 6,
+83.0 mW per engine                                                                 engine sign-off 10
+IR drop, every figure    the same power, and the upper grid as modelled under      top sign-off 6,
+                         Feed points                                               engine sign-off 10
 memory timing            one typical view for every corner, with a derate of 10%   every timing run
                          late and early, twice the cells'
 memory hold              about 50 ps at every corner, covered by five BUFx2 on     Plan, Floorplan
@@ -283,18 +284,24 @@ memory hold              about 50 ps at every corner, covered by five BUFx2 on  
 DRC classes left
 ~~~~~~~~~~~~~~~~
 
-Both levels are free of DRC markers outside the rule classes that stock blocks of the kit break too. Those classes are counted apart from the faults and left, because the stock blocks show the same markers. At engine sign-off 9 the engine counted 86,035 such markers, and at top sign-off 5 the top counted 753,010, of which 305,497 in V7.M8.AUX.2.
+Both levels are free of DRC markers outside the rule classes that stock blocks of the kit break too. Those classes are counted apart from the faults and left, because the stock blocks show the same markers. At engine sign-off 10 the engine counted 87,128 such markers in 12 rules, and at top sign-off 6 the top counted 740,387 in 15 rules, on the windows that the sign-off draws.
 
 =======  ======================  ===========================================  ==========================
 Level    Rule                    Where                                        Markers
 =======  ======================  ===========================================  ==========================
-engine   V2.M3.AUX.2             via arrays of the supply grid                given by the release run
-engine   V4.M5.AUX.2             via arrays of the supply grid                given by the release run
-engine   V5.M6.AUX.2             via arrays of the supply grid                given by the release run
-top      V7.M8.AUX.2             V7 arrays where M7 straps cross M8 straps,   given by the release run
-                                 whose cuts must be as wide as the M8
-top      other classes           given by the release run                     given by the release run
+engine   V2.M3.AUX.2             via arrays of the supply grid                38,811
+engine   V4.M5.AUX.2             via arrays of the supply grid                25,017
+engine   V5.M6.AUX.2             via arrays of the supply grid                12,423
+engine   nine other rules        cells' own shapes and M4/M5 spacing          10,877
+top      V7.M8.AUX.2             V7 arrays where M7 straps cross M8 straps    305,461
+top      V2.M3.AUX.2             via arrays of the supply grid                150,290
+top      V4.M5.AUX.2             via arrays of the supply grid                139,362
+top      V6.M7.AUX.2             via arrays of the supply grid                57,189
+top      V5.M6.AUX.2             via arrays of the supply grid                51,063
+top      ten other rules         cells' own shapes and M4/M5 spacing          37,022
 =======  ======================  ===========================================  ==========================
+
+The counts are those of engine sign-off 10 and top sign-off 6. Each rule is one that the kit's stock blocks break too, so the sign-off counts its markers apart and does not judge them.
 
 Known limitations
 -----------------
@@ -302,22 +309,28 @@ Known limitations
 ===========================================================  ====================================  ==============================
 Limitation                                                   Figure                                Run
 ===========================================================  ====================================  ==============================
-The top's IR drop is close to its share and holds only       2.25% of 2.5% on VDD                  top sign-off 5
+The top's IR drop is close to its share and holds only       2.25% of 2.5% on VDD                  top sign-off 6
 with the upper grid feeding at every point of Feed points
-Power and IR drop rest on the estimate of 1.2 mW for         100.8 mW of 500.7 mW                  top sign-off 5
+Power and IR drop rest on the estimate of 1.2 mW for         100.8 mW of 500.6 mW                  top sign-off 6
 every memory
-Memory timing comes from one typical view with a doubled     engine setup +30.8 ps at SS, hold     engine sign-off 9
-derate                                                       +15.9 ps at FF
-The engine constraint set has not been rebudgeted from       least port slack +58.5 ps setup,      flat timing 3
-the flat timing                                              +39.7 ps hold
-The clock latency is recorded at SS only                     891 ps                                top sign-off 5
-DRC ran on the windows that the sign-off draws, not on       77 of 384 windows (engine),           engine sign-off 9,
-the whole die                                                640 of 3,200 (top)                    top sign-off 5
-The memories are empty cells in the GDS and black boxes      84 memories                           engine sign-off 9
+Memory timing comes from one typical view with a doubled     engine setup +17.0 ps at SS, hold     engine sign-off 10
+derate                                                       +16.2 ps at FF
+The clock skew at the top's port registers is close to       46.5 ps against 47.2 ps at SS         top sign-off 6
+its limit
+The top's hold at FF has little margin                       +9.2 ps, a scan hop                   top sign-off 6
+The scan hops have the thinnest port budgets                 +12.0 ps inside the engine, +16.9     engine sign-off 10,
+                                                             ps outside                            flat timing 7
+The time that the top uses outside an engine moves with      up to 110 ps for the reset            flat timing 4 to 6
+each rebuild of the top, whose flow does not see the
+engine's budgets
+DRC ran on the windows that the sign-off draws, not on       77 of 384 windows (engine),           engine sign-off 10,
+the whole die                                                640 of 3,200 (top)                    top sign-off 6
+The memories are empty cells in the GDS and black boxes      84 memories                           engine sign-off 10
 in DRC
-Antenna rules and scan fault coverage were not judged,       not applicable at sign-off            engine sign-off 9,
-and no test patterns are delivered                                                                 top sign-off 5
-Four of the top's 30 mutants survive, and none changes what   26 of 30 caught                       top sign-off 5
+Antenna rules and scan fault coverage were not judged,       not applicable at sign-off            engine sign-off 10,
+and no test patterns are delivered                                                                 top sign-off 6
+Four of the top's 30 mutants survive, and none changes what  26 of 30 caught                       top sign-off 6
 the ports show in functional operation
-The worst slew inside the top is close to its limit          318.1 ps against 320 ps               top sign-off 5
+Four of the engine's mutants survive, traced to changes      27 of 30, 19 of 20 caught             engine draw, bench of
+that the ports can't show                                                                          commit 924635a
 ===========================================================  ====================================  ==============================

@@ -290,7 +290,7 @@ Inside the engine (R0, ports on the south edge) the eight banks form a row along
 Top
 ~~~
 
-The lower row starts 62 um from the west edge, east of the 60 x 60 um keep-out, and holds three engines with two 10 um channels: 62 + 3 x 238.0 + 2 x 10 + margins gives a die 797.5 um wide. The 2:1 outline makes it 398.5 um high, so the spine between the rows is 396.4 - 2 x 159.3 = 77.8 um high. Engines 0 to 2 form the upper row from the west edge, placed R0, and engines 3 to 5 the lower row, placed MX, so that every engine's ports face the spine. Ingress, dispatch and reset are kept to the region above the keep-out, and the merger to the region east of the upper row, by placement regions. The ingress pins and ``clk`` are on the west edge above the keep-out, the egress pins on the east edge. ``scan_in`` stands on the west edge at the spine's west end, next to engine 0 and its chains' handoff registers, and ``scan_out`` on the east edge, next to engine 5.
+The lower row starts 62 um from the west edge, east of the 60 x 60 um keep-out, and holds three engines with two 10 um channels: 62 + 3 x 238.0 + 2 x 10 + margins gives a die 797.5 um wide. The 2:1 outline makes it 398.5 um high, so the spine between the rows is 396.4 - 2 x 159.3 = 77.8 um high. Both outlines are frozen at these figures, engine 238.032 x 159.300 um and top 797.472 x 398.520 um, and the floorplan scripts only print the utilization that the netlist would give at them. Engines 0 to 2 form the upper row from the west edge, placed R0, and engines 3 to 5 the lower row, placed MX, so that every engine's ports face the spine. Ingress, dispatch and reset are kept to the region above the keep-out, and the merger to the region east of the upper row, by placement regions. The ingress pins and ``clk`` are on the west edge above the keep-out, the egress pins on the east edge. ``scan_in`` stands on the west edge at the spine's west end, next to engine 0 and its chains' handoff registers, and ``scan_out`` on the east edge, next to engine 5.
 
 Clock, reset and scan
 ---------------------
@@ -299,7 +299,7 @@ Clock, reset and scan
 
 In test mode every stage of the top's reset pipeline passes ``rst_n`` straight on, so that scan patterns control the reset. Each such bypass is the wrapper ``reset_bypass``, an inverter and an AND-OR cell of the kit, so that with ``test_mode`` at 0 the pin's reset meets an AND gate held at 0 and only the stage's register passes. Written as a multiplexer, the bypasses were merged by synthesis into cells whose consensus term passed the raw reset with ``test_mode`` at 0, and the crossing check of the top's first whole sign-off run found ``rst_n`` reaching the engines' reset pins.
 
-Every flip-flop is a scan flip-flop. Each engine has eight chains, ordered along a Hilbert curve over the die, which keeps the hops short. The kit's scan flip-flops have only an inverted output, so a chain ends in an inverter or a buffer that makes the whole chain non-inverting, and the polarity of each flip-flop is recorded with the chain. Top chain k runs from ``scan_in[k]`` through the top's flip-flops and then chain k of engines 0, 3, 1, 4, 2 and 5 to ``scan_out[k]``. It starts on one of the eight top flip-flops nearest the ``scan_in`` pins, so that the path from the port, which keeps the tester's 377 ps in capture, stays short, and ends on the top's handoff register ``scan_handoff_q[k]``, which the RTL itself places before ``scan_in[k]`` of engine 0: in functional operation it samples ``scan_in[k]``, which nothing else reads, and since the engine's scan inputs have the same driver in the synthesized netlist and in the layout, the layout stays provably equal to the synthesized netlist and the RTL at the engines' pins. ``scan_en`` reaches every scan enable and clock-gate test enable through a buffer tree and is never registered.
+Every flip-flop is a scan flip-flop. Each engine has eight chains, ordered along a Hilbert curve over the die, which keeps the hops short. The kit's scan flip-flops have only an inverted output, so a chain ends in an inverter or a buffer that makes the whole chain non-inverting, and the polarity of each flip-flop is recorded with the chain. Top chain k runs from ``scan_in[k]`` through the top's flip-flops and then chain k of engines 0, 3, 1, 4, 2 and 5 to ``scan_out[k]``. It starts on one of the eight top flip-flops nearest the ``scan_in`` pins, so that the path from the port, which keeps the tester's 377 ps in capture, stays short. The top's flip-flops lie along the spine and in the regions at its two ends, so they are ranked by height within 25 um columns and cut into sixteen layers, and chain k runs east along layer 2k and back west along layer 2k + 1, so that no hop crosses the die. The chain ends on the top's handoff register ``scan_handoff_q[k]``, which the RTL itself places before ``scan_in[k]`` of engine 0: in functional operation it samples ``scan_in[k]``, which nothing else reads, and since the engine's scan inputs have the same driver in the synthesized netlist and in the layout, the layout stays provably equal to the synthesized netlist and the RTL at the engines' pins. ``scan_en`` reaches every scan enable and clock-gate test enable through a buffer tree and is never registered.
 
 Power
 -----

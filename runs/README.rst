@@ -38,8 +38,14 @@ flat timing 2             sign-off     +19.2 ps    0      +10.4 ps     -        
 engine sign-off 8         sign-off     +30.8 ps    0      +15.9 ps     2         0      11,675 um2      engine_signoff_8.rst
 top IR, M8 over the pins  sign-off     -           -      -            -         -      -               top_ir_mesh.rst
 engine sign-off 9         sign-off     +30.8 ps    0      +15.9 ps     2         0      11,675 um2      engine_signoff_8.rst
-top sign-off 5             sign-off     +32.8 ps    0      +9.6 ps      0         0      3,165 um2       top_signoff_5.rst
+top sign-off 5            sign-off     +32.8 ps    0      +9.6 ps      0         0      3,165 um2       top_signoff_5.rst
 flat timing 3             sign-off     +19.2 ps    0      +10.3 ps     -         -      -               flat_timing_3.rst
+flat timing 4             sign-off     +19.2 ps    0      +10.3 ps     -         -      -               engine_rebudget.rst
+flat timing 5             sign-off     +14.3 ps    0      +10.1 ps     -         -      -               engine_rebudget.rst
+flat timing 6             sign-off     +24.2 ps    0      +10.1 ps     -         -      -               engine_rebudget.rst
+engine sign-off 10        sign-off     +17.0 ps    0      +16.2 ps     0         0      11,657 um2      engine_signoff_10.rst
+top sign-off 6            sign-off     +46.9 ps    0      +9.2 ps      0         0      3,198 um2       top_signoff_6.rst
+flat timing 7             sign-off     +10.9 ps    0      +10.1 ps     -         -      -               engine_rebudget.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
 A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.
