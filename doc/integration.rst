@@ -244,7 +244,7 @@ capture        0               0 or 1           943 ps      functional mode, ``s
 Hand-off files
 --------------
 
-``make handoff`` writes ``build/handoff/``, building first whatever it needs. Every file is made from the same commit, which the manifest records.
+``make handoff`` writes ``build/handoff/``, building first whatever it needs. Every file is made from the same commit, which the manifest records with each file's size and sha256. The target fails when a view is missing or empty, when a clock-to-output arc of a Liberty view is not faster at FF than at TT and at TT than at SS, when the top's GDS does not place the engine once for each instance, or when the last flat run did not pass. The kit has one set of extraction rules, so the three SPEF files of a level are the same extraction under each corner's name. The SDC files count the budgets from the mean clock arrival through the sign-off's budget helper (``at_mean_arrival``), which they source; a tool without it can take the budgets from the tables of this chapter.
 
 ====================  =======================================  =========================  ==============================
 Contents              Levels                                   Views                      Built by
