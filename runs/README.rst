@@ -46,6 +46,8 @@ flat timing 6             sign-off     +24.2 ps    0      +10.1 ps     -        
 engine sign-off 10        sign-off     +17.0 ps    0      +16.2 ps     0         0      11,657 um2      engine_signoff_10.rst
 top sign-off 6            sign-off     +46.9 ps    0      +9.2 ps      0         0      3,198 um2       top_signoff_6.rst
 flat timing 7             sign-off     +10.9 ps    0      +10.1 ps     -         -      -               engine_rebudget.rst
+release 1.0, engine       sign-off     +17.0 ps    0      +16.2 ps     0         0      11,657 um2      release_1_0.rst
+release 1.0, top          sign-off     +46.9 ps    0      +9.2 ps      0         0      3,198 um2       release_1_0.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
 A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.
