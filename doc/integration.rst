@@ -40,31 +40,31 @@ The south-west corner, x and y from 0 to 60 um, is kept out for the modem's PLL 
 Pins
 ----
 
-Every signal pin is a 0.084 x 0.024 um shape on M4, 0.084 um deep from the die edge, at x 0 to 0.084 on the west edge and x 797.388 to 797.472 on the east edge. The north and south edges carry no signal pin. The spans below were read from the routed layout of the top and give the y range covered by the pins of each bus. The floorplan keeps each group inside the region in the last column, and the exact positions can move within it when the layout is rebuilt, so the hand-off LEF is the reference.
+Every signal pin is a 0.084 x 0.024 um shape on M4, 0.084 um deep from the die edge, at x 0 to 0.084 on the west edge and x 797.388 to 797.472 on the east edge. The north and south edges carry no signal pin. The spans below were read from the routed layout of the top of release 1.0 and give the y range covered by the pins of each bus. The floorplan keeps each group inside the region in the last column, and the exact positions can move within it when the layout is rebuilt, so the hand-off LEF is the reference.
 
 ==============  ================================  ====  =====  ======================  ==================
 Interface       Ports                             Dir   Edge   Span, y (um)            Region, y (um)
 ==============  ================================  ====  =====  ======================  ==================
 clock           ``clk``                           in    west   63.936 to 63.960        62 to 64
-ingress         ``in_llr[47:0]``                  in    west   174.432 to 191.928      64 to 224.14
-ingress         ``in_frozen[7:0]``                in    west   189.984 to 190.872      64 to 224.14
-ingress         ``in_tag[7:0]``                   in    west   190.176 to 192.600      64 to 224.14
-ingress         ``in_last``                       in    west   190.368 to 190.392      64 to 224.14
-ingress         ``in_cfg``                        in    west   191.136 to 191.160      64 to 224.14
-ingress         ``in_ready``                      out   west   192.000 to 192.024      64 to 224.14
-ingress         ``in_valid``                      in    west   192.672 to 192.696      64 to 224.14
-reset           ``rst_n``                         in    west   205.056 to 205.080      64 to 224.14
-test            ``scan_en``                       in    west   181.248 to 181.272      64 to 224.14
-test            ``test_mode``                     in    west   181.344 to 181.368      64 to 224.14
+ingress         ``in_llr[47:0]``                  in    west   175.200 to 191.448      64 to 224.14
+ingress         ``in_frozen[7:0]``                in    west   190.272 to 191.832      64 to 224.14
+ingress         ``in_tag[7:0]``                   in    west   187.392 to 190.200      64 to 224.14
+ingress         ``in_last``                       in    west   190.848 to 190.872      64 to 224.14
+ingress         ``in_cfg``                        in    west   191.616 to 191.640      64 to 224.14
+ingress         ``in_ready``                      out   west   191.904 to 191.928      64 to 224.14
+ingress         ``in_valid``                      in    west   191.520 to 191.544      64 to 224.14
+reset           ``rst_n``                         in    west   196.704 to 196.728      64 to 224.14
+test            ``scan_en``                       in    west   175.008 to 175.032      64 to 224.14
+test            ``test_mode``                     in    west   175.104 to 175.128      64 to 224.14
 test            ``scan_in[7:0]``                  in    west   235.392 to 236.088      226.14 to 236.14
 test            ``scan_out[7:0]``                 out   east   162.432 to 163.128      162.38 to 396.52
-egress          ``out_valid``                     out   east   200.448 to 200.472      162.38 to 396.52
-egress          ``out_ready``                     in    east   200.544 to 200.568      162.38 to 396.52
-egress          ``out_last``                      out   east   200.640 to 200.664      162.38 to 396.52
-egress          ``out_data[63:0]``                out   east   200.736 to 227.352      162.38 to 396.52
+egress          ``out_valid``                     out   east   199.296 to 199.320      162.38 to 396.52
+egress          ``out_ready``                     in    east   199.392 to 199.416      162.38 to 396.52
+egress          ``out_last``                      out   east   199.488 to 199.512      162.38 to 396.52
+egress          ``out_data[63:0]``                out   east   199.584 to 225.720      162.38 to 396.52
 ==============  ================================  ====  =====  ======================  ==================
 
-The ingress pins interleave within 174.432 to 192.696 um. The demodulator therefore sits to the west and the result receiver to the east. The engine's own pins lie on its spine edge on M5, and its supply pins are its M6 straps.
+The ingress pins interleave within 175.200 to 191.832 um. The demodulator therefore sits to the west and the result receiver to the east. The engine's own pins lie on its spine edge on M5, and its supply pins are its M6 straps.
 
 Power
 -----
