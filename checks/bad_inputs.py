@@ -10,11 +10,11 @@ def slvt(text):
 
 # a register on one branch of the scan-enable tree, as a flip-flop that samples scan_en would be
 def registered_scan_enable(text):
-    match = re.search(r"BUFx\w+ (scan_enable_0_0) \(\.A\((\S+?)\),\s*\.Y\(scan_enable_0_0\)\);", text)
+    match = re.search(r"BUFx\w+ (\S+) \(\.A\((\S+?)\),\s*\.Y\(scan_enable_0_0\)\);", text)
     if not match:
-        raise LookupError("no buffer scan_enable_0_0")
+        raise LookupError("no buffer drives scan_enable_0_0")
     cells = (f"INVx1_ASAP7_75t_R bad_enable_inv (.A({match.group(2)}), .Y(bad_enable_n));\n"
-             f" DFFHQNx1_ASAP7_75t_R scan_enable_0_0 (.CLK(clk), .D(bad_enable_n), .QN(scan_enable_0_0));")
+             f" DFFHQNx1_ASAP7_75t_R {match.group(1)} (.CLK(clk), .D(bad_enable_n), .QN(scan_enable_0_0));")
     text = text[:match.start()] + cells + text[match.end():]
     return re.sub(r"(\bwire scan_enable_0_0;)", r"\1\n wire bad_enable_n;", text, count=1)
 
