@@ -79,4 +79,4 @@ spef/pdec_top_TT.spef           18,318,939  982fa5d9cffe
 Not checked
 -----------
 
-Nothing failed. After the release, ``make -f checks/checks.mk checks-bad`` ran on the same layouts and every check refused its bad input (9 of 9, with the flat timing's new budget input); the scan check's bad input first failed to build, because its pattern looked for a scan-enable buffer under a name that the flow no longer gives it, and was fixed in commit 2acdda0. Not applicable, as the sign-off reports: antenna (the kit has no antenna rules), faults (no project fault is listed), frozen and rebuilt (no frozen design or committed views), and levels at the engine. The DRC deck ran on 77 of the engine's 384 windows and 640 of the top's 3,200, as the sign-off draws them. Power and IR drop rest on 1.2 mW for each memory, and memory timing on one typical view. The SPEF files of the three corners are one extraction, since the kit has one set of rules.
+Nothing failed. After the release, ``make -f checks/checks.mk checks-bad`` ran on the same layouts and every check refused its bad input (9 of 9, with the flat timing's new budget input); the scan check's bad input first failed to build, because its pattern looked for a scan-enable buffer named as its net, while the flow adds a suffix to the name, and was fixed in commit 2acdda0. Not applicable, as the sign-off reports: antenna (the kit has no antenna rules), faults (no project fault is listed), frozen and rebuilt (no frozen design or committed views), and levels at the engine. The DRC deck ran on 77 of the engine's 384 windows and 640 of the top's 3,200, as the sign-off draws them. Power and IR drop rest on 1.2 mW for each memory, and memory timing on one typical view. The SPEF files of the three corners are one extraction, since the kit has one set of rules.
