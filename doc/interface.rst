@@ -100,11 +100,25 @@ Bits       Field            Value
 22         early_term       decoding stopped because every path had failed the CRC
 23         malformed        the packet was malformed
 25:24      words            payload words that follow (0 to 3)
-37:26      metric           path metric of the chosen path, 0 unless crc_ok
+37:26      metric           path metric, see below
 63:38      zero
 =========  ===============  ==============================================================
 
 When crc_ok is 1, ``words`` = ceil(A / 64) and words 1 to 3 hold the payload, bit a_j of the DCI in word 1 + j / 64 at bit j mod 64, with a_0 the first bit of the payload as the standard numbers it. Bits above A - 1 are 0. When crc_ok is 0, ``words`` is 0 and the packet is word 0 alone.
+
+The metric field is a 12-bit path metric, saturated at 4095 as in the decoder:
+
+===================================  ==========================================================
+Result                               metric
+===================================  ==========================================================
+crc_ok = 1                           metric of the chosen path
+crc_ok = 0, well-formed candidate    least metric of the eight paths when decoding ends, after
+                                     the last bit or right after the information bit at which
+                                     early termination stopped it
+malformed packet                     0
+===================================  ==========================================================
+
+The metric of a candidate that fails the CRC is new in release 1.1. Until then the field was 0 whenever crc_ok was 0. The rule and its reason are given under Result in the chapter on decoding in the plan.
 
 Result order
 ~~~~~~~~~~~~

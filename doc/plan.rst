@@ -105,7 +105,9 @@ With early termination enabled in the context's configuration, the candidate sto
 Result
 ~~~~~~
 
-After the last bit, a path passes when it has not failed and its mask is not empty. The chosen path is the passing path of smallest metric, the lower path number winning a tie. crc_ok is 1 when a path passes, and the entry field is the lowest entry of its mask. Its decisions at the information bits give c', and the payload bits are a_j = c'_k for the k with Pi(k) = j < A. With no passing path the result has crc_ok = 0 and no payload.
+After the last bit, a path passes when it has not failed and its mask is not empty. The chosen path is the passing path of smallest metric, the lower path number winning a tie. crc_ok is 1 when a path passes. The entry field is then the lowest entry of the chosen path's mask, and the metric field is its metric. The chosen path's decisions at the information bits give c', and the payload bits are a_j = c'_k for the k with Pi(k) = j < A.
+
+With no passing path, or after early termination, the result has crc_ok = 0 and no payload, and the metric field holds the least metric among the eight paths when decoding ends, the lower path number winning a tie. Decoding ends after the last bit, or after the information bit at which early termination stopped it, so the frozen leaves that would have followed that bit add nothing. The value is the 12-bit path metric of the number formats above, saturated at 4095 as before. This rule is the change of release 1.1, before which the field was 0 for every candidate that failed the CRC. The modem's DTX detection compares the best metric of a failed candidate with a threshold to tell a weak PDCCH from no transmission.
 
 Engine
 ------
@@ -230,7 +232,7 @@ End of a candidate
 
 A context starts decoding in the cycle after its last beat is written. Frozen leaves (stage 4) and information leaves (stage 7) share one update slot, so a frozen decision never issues three cycles after an information decision of another context. A bank g at level 5 and above reads the partial-sum memory at its second issue, the root g at its issue. The next entry of the interleaving pattern is taken when an information decision issues, from one table lookup per cycle shared round robin by the contexts.
 
-When a context has decided its last bit or terminated early, it queues for ``surv_tb``. That unit chooses the path in 8 cycles, walks the survivor words from the last information bit back to the first, one a cycle, maps each decision to its payload position with the interleaving pattern, and hands the status and payload to ``eng_result``. After the result's last word has left the engine, the context returns its credit on ``cin_credit``.
+When a context has decided its last bit or terminated early, it queues for ``surv_tb``. That unit scans the eight paths in 8 cycles for the chosen path, or for the least metric when no path passes. For a chosen path it then walks the survivor words from the last information bit back to the first, one a cycle, and maps each decision to its payload position with the interleaving pattern. The status, and the payload if there is one, go to ``eng_result``. After the result's last word has left the engine, the context returns its credit on ``cin_credit``.
 
 Configuration
 ~~~~~~~~~~~~~
