@@ -262,6 +262,7 @@ def field_of(packet, field):
         "entry": word >> 19 & 7,
         "early_term": word >> 22 & 1,
         "malformed": word >> 23 & 1,
+        "metric_set": int(word >> 26 & 0xFFF != 0),
     }[field]
 
 
@@ -762,7 +763,9 @@ def case_early_term():
         stream.outcome(index, "crc_ok", 1)
         tag += 1
     for size in (128, 256, 128, 128, 256, 128):
-        stream.candidate(size, 60, tag, noise=True)
+        index = stream.candidate(size, 60, tag, noise=True)
+        stream.outcome(index, "early_term", 1)
+        stream.outcome(index, "metric_set", 1)
         tag += 1
     for size, k_total in [(128, 72), (256, 56)]:
         index = stream.candidate(size, k_total, tag, r0)
@@ -776,6 +779,8 @@ def case_early_term():
     for size in (128, 256, 128, 128):
         index = stream.candidate(size, 60, tag, noise=True)
         stream.outcome(index, "early_term", 0)
+        stream.outcome(index, "crc_ok", 0)
+        stream.outcome(index, "metric_set", 1)
         tag += 1
     for size, k_total in [(128, 56), (256, 80)]:
         index = stream.candidate(size, k_total, tag, r1)
@@ -1047,6 +1052,8 @@ def write_case(directory, name, stream):
         "crc_ok": sum(1 for packet in packets if packet.words[0] >> 18 & 1),
         "early_term": sum(1 for packet in packets if packet.words[0] >> 22 & 1),
         "malformed": sum(1 for packet in packets if packet.malformed),
+        "failed_metric": sum(1 for packet in packets
+                             if packet.result and not packet.result.crc_ok and packet.result.metric),
         "may_drop": sum(1 for packet in packets if packet.may_drop),
         "cycles": ingress_cycles(stream.beats),
         "changed": " ".join(changed) if changed else "none",
@@ -1069,7 +1076,20 @@ def fault_tag_check():
     pdec_model.malformed_reason = without_tags
 
 
-FAULTS = {"config_length": fault_config_length, "tag_check": fault_tag_check}
+# the rule of release 1.0, metric 0 for every candidate that fails the CRC
+def fault_failed_metric():
+    original = pdec_model.result_words
+
+    def zero_metric(tag, result):
+        words = original(tag, result)
+        if not result.crc_ok:
+            words[0] &= ~(0xFFF << 26)
+        return words
+    pdec_model.result_words = zero_metric
+
+
+FAULTS = {"config_length": fault_config_length, "tag_check": fault_tag_check,
+          "failed_metric": fault_failed_metric}
 
 
 def main():
@@ -1093,7 +1113,8 @@ def main():
             return 1
         print(f"CASE {name} beats {summary['beats']} candidates {summary['candidates']} "
               f"crc_ok {summary['crc_ok']} early_term {summary['early_term']} "
-              f"malformed {summary['malformed']} may_drop {summary['may_drop']} "
+              f"malformed {summary['malformed']} failed_metric {summary['failed_metric']} "
+              f"may_drop {summary['may_drop']} "
               f"ingress_cycles {summary['cycles']} changed {summary['changed']}")
         rows.append(f"{name:<13}  {summary['beats']:>6}  {summary['candidates']:>10}  "
                     f"{summary['crc_ok']:>6}  {summary['early_term']:>5}  "

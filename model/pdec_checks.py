@@ -277,7 +277,8 @@ def direct_words(tag, size, k_total, paths, early_term):
     status = tag | n_field << 8 | k_total << 10
     passing = [number for number, path in enumerate(paths) if not path.failed and path.mask]
     if early_term or not passing:
-        return [status | int(early_term) << 22]
+        least = min(path.metric for path in paths)
+        return [status | int(early_term) << 22 | least << 26]
     chosen = min(passing, key=lambda number: (paths[number].metric, number))
     path = paths[chosen]
     entry = (path.mask & -path.mask).bit_length() - 1
@@ -318,6 +319,7 @@ def cross_cases(rng):
 
 def check_cross(rng):
     outcomes = {"crc_ok": 0, "early_term": 0, "other": 0}
+    with_metric = {"early_term": 0, "other": 0}
     for number, (size, k_total, frozen, llr, config) in enumerate(cross_cases(rng)):
         model = pdec_model.decode(llr, frozen, config)
         paths, early_term = direct_decode(llr, frozen, config)
@@ -336,14 +338,17 @@ def check_cross(rng):
                     f"{label}: path {path_number} decisions differ")
         expected = direct_words(number, size, k_total, paths, early_term)
         require(pdec_model.result_words(number, model) == expected, f"{label}: result words differ")
-        if model.crc_ok:
-            outcomes["crc_ok"] += 1
-        elif model.early_term:
-            outcomes["early_term"] += 1
-        else:
-            outcomes["other"] += 1
-    return (f"36 candidates: {outcomes['crc_ok']} crc_ok, {outcomes['early_term']} early_term, "
-            f"{outcomes['other']} failed")
+        kind = "crc_ok" if model.crc_ok else "early_term" if model.early_term else "other"
+        outcomes[kind] += 1
+        if kind != "crc_ok" and field(expected[0], 26, 12) != 0:
+            with_metric[kind] += 1
+
+    # a failed metric of 0 would pass under the rule of release 1.0 too
+    require(with_metric["early_term"] and with_metric["other"],
+            "no early-terminated or no other failed candidate with a metric other than 0")
+    return (f"36 candidates: {outcomes['crc_ok']} crc_ok, {outcomes['early_term']} early_term "
+            f"({with_metric['early_term']} with a metric other than 0), {outcomes['other']} failed "
+            f"({with_metric['other']})")
 
 
 CHECKS = [
@@ -386,6 +391,18 @@ def fault_saturation():
     pdec_model.LLR_MAX = 255
 
 
+# the rule of release 1.0, metric 0 for every candidate that fails the CRC
+def fault_failed_metric():
+    original = pdec_model.result_words
+
+    def zero_metric(tag, result):
+        words = original(tag, result)
+        if not result.crc_ok:
+            words[0] &= ~(0xFFF << 26)
+        return words
+    pdec_model.result_words = zero_metric
+
+
 FAULTS = {
     "table": fault_table,
     "order": fault_order,
@@ -393,6 +410,7 @@ FAULTS = {
     "start": fault_start,
     "rnti_order": fault_rnti_order,
     "saturation": fault_saturation,
+    "failed_metric": fault_failed_metric,
 }
 
 # the check that each fault must trip, with the script that runs it
@@ -403,11 +421,13 @@ FAULT_TARGETS = [
     ("pdec_checks.py", "order", "dependency", ["--only", "dependency"]),
     ("pdec_checks.py", "rnti_order", "round_trip", ["--only", "round_trip"]),
     ("pdec_checks.py", "saturation", "cross", ["--only", "cross"]),
+    ("pdec_checks.py", "failed_metric", "cross", ["--only", "cross"]),
     ("pdec_schedule.py", "count", "counts", ["--checks-only"]),
     ("pdec_schedule.py", "ports", "audit", ["--checks-only"]),
     ("pdec_schedule.py", "wait", "audit", ["--checks-only"]),
     ("gen_vectors.py", "config_length", "expectations", ["--only", "malformed"]),
     ("gen_vectors.py", "tag_check", "expectations", ["--only", "malformed"]),
+    ("gen_vectors.py", "failed_metric", "expectations", ["--only", "early_term"]),
 ]
 
 

@@ -291,7 +291,9 @@ def decode(llr, frozen, config, tracer=None):
     result.decisions = decisions
     result.crc_ok = False
     result.entry = 0
-    result.metric = 0
+    # a candidate that fails the CRC reports the least metric of the eight paths where decoding ended,
+    # after the last bit or at the decision that stopped it early (release 1.1)
+    result.metric = int(metrics.min())
     result.payload = []
     result.path = -1
 
@@ -332,7 +334,7 @@ def status_word(tag, n_code, k_field, crc_ok, entry, early_term, malformed, word
 def result_words(tag, result):
     if not result.crc_ok:
         return [status_word(tag, N_CODES[result.size], result.k_total, 0, 0,
-                            result.early_term, 0, 0, 0)]
+                            result.early_term, 0, 0, result.metric)]
     count = (result.payload_size + 63) // 64
     payload_words = [0] * count
     for index, bit in enumerate(result.payload):
@@ -548,12 +550,12 @@ class Tracer:
 
     def finish(self, result):
         if result.early_term:
-            self.out.write("early termination\n")
+            self.out.write(f"early termination, least metric {result.metric}\n")
         elif result.crc_ok:
             self.out.write(f"chosen path {result.path} entry {result.entry} "
                            f"metric {result.metric}\n")
         else:
-            self.out.write("no passing path\n")
+            self.out.write(f"no passing path, least metric {result.metric}\n")
 
 
 def command_trace(arguments):
