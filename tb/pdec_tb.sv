@@ -151,6 +151,10 @@ module pdec_tb;
   int receive_words = 0;
   int results_received = 0;
   int results_dropped = 0;
+  int failed_checked = 0;
+  int failed_with_metric = 0;
+  int stopped_checked = 0;
+  int stopped_with_metric = 0;
   int beats_sent = 0;
   int resets_applied = 0;
   int window_start = 0;
@@ -442,6 +446,17 @@ module pdec_tb;
     if (data != expected[63:0] || last != expected[64])
       fail($sformatf("tag %0d word %0d: got %h last %0d, expected %h last %0d",
                      packet_tag[receive_packet], receive_index, data, last, expected[63:0], expected[64]));
+
+    // the whole word is compared above, so these count the failed candidates whose metric was checked
+    if (receive_index == 0 && !data[18] && !data[23]) begin
+      if (data[22]) begin
+        stopped_checked = stopped_checked + 1;
+        stopped_with_metric = stopped_with_metric + int'(data[37:26] != 12'd0);
+      end else begin
+        failed_checked = failed_checked + 1;
+        failed_with_metric = failed_with_metric + int'(data[37:26] != 12'd0);
+      end
+    end
 
     receive_index = receive_index + 1;
     if (last) begin
@@ -790,6 +805,8 @@ module pdec_tb;
 
     $display("bench: %0d beats sent, %0d results checked, %0d dropped by %0d resets, %0d cycles",
              beats_sent, results_received, results_dropped, resets_applied - 1, cycle_count);
+    $display("bench: metric checked on %0d failed candidates (%0d not 0) and %0d early-terminated (%0d not 0)",
+             failed_checked, failed_with_metric, stopped_checked, stopped_with_metric);
 
     if (measure_window) begin
       if (results_received < WINDOW_LAST)

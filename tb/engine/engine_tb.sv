@@ -84,6 +84,10 @@ module engine_tb;
   longint      done_cycle [MAX_PACKETS];
   int          credit_owed = 0;
   int          errors;
+  int          failed_checked = 0;
+  int          failed_with_metric = 0;
+  int          stopped_checked = 0;
+  int          stopped_with_metric = 0;
 
   function automatic void fail(string reason);
     $display("ENGINE FAIL %s: %s", case_path, reason);
@@ -366,6 +370,15 @@ module engine_tb;
                        received[w], words[packet_first[match] + w][63:0]));
       end
     end
+    if (!received[0][RES_CRC_OK_BIT] && !received[0][RES_MALFORMED_BIT]) begin
+      if (received[0][RES_ET_BIT]) begin
+        stopped_checked++;
+        stopped_with_metric += int'(received[0][RES_PM_LSB +: PM_W] != '0);
+      end else begin
+        failed_checked++;
+        failed_with_metric += int'(received[0][RES_PM_LSB +: PM_W] != '0);
+      end
+    end
     packet_done[match] = 1'b1;
     tag_busy[tag] = 1'b0;
     done_cycle[results_done] = cycle;
@@ -406,6 +419,8 @@ module engine_tb;
             $display("ENGINE generation_cycles_per_candidate %0d (results %0d to %0d)",
                      (done_cycle[2 * CONTEXTS - 1] - done_cycle[CONTEXTS - 1]) / CONTEXTS, CONTEXTS, 2 * CONTEXTS);
           end
+          $display("ENGINE metric checked on %0d failed candidates (%0d not 0) and %0d early-terminated (%0d not 0)",
+                   failed_checked, failed_with_metric, stopped_checked, stopped_with_metric);
           $display("ENGINE PASS %s: %0d packets in %0d cycles", case_path, results_done, cycle);
           $finish;
         end
