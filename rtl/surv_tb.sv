@@ -115,10 +115,18 @@ module surv_tb
   logic         read_blocked;
   logic         read_en;
   logic         scan_pass;
+  logic [11:0]  scan_metric;
+  logic         scan_lower;
+  logic         scan_chosen;
   logic         queue_malformed;
 
   assign queue_pop = (state == ST_IDLE) & (queue_count != 3'd0);
   assign scan_pass = ~fail[ctx][scan] & (mask[ctx][scan] != 8'd0);
+  assign scan_metric = metric[ctx][scan];
+  assign scan_lower = scan_metric < best_metric;
+
+  // a later path wins only with a smaller metric, so ties keep the lower number
+  assign scan_chosen = scan_pass & (~found | scan_lower);
 
   eng_pattern_rom u_pattern (
     .entry    (entry),
@@ -187,12 +195,15 @@ module surv_tb
       end
       ST_CHOOSE: begin
         scan <= scan + 3'd1;
-        // a later path wins only with a smaller metric, so ties keep the lower number
-        if (scan_pass && (!found || metric[ctx][scan] < best_metric)) begin
+        if (scan_chosen) begin
           found <= 1'b1;
           path <= scan;
-          best_metric <= metric[ctx][scan];
           best_mask <= mask[ctx][scan];
+        end
+        // until a path passes, the metric follows the least one of all paths, which a candidate that
+        // fails the CRC reports
+        if (scan_chosen || (!found && !scan_pass && (scan == 3'd0 || scan_lower))) begin
+          best_metric <= scan_metric;
         end
         entry <= 8'(PATTERN_LEN - 1);
         info_index <= ctx_k[ctx] - 8'd1;
@@ -256,11 +267,11 @@ module surv_tb
       result_status[RES_N_LSB +: 2] = ctx_n_code[ctx];
       result_status[RES_K_LSB +: 8] = k_size;
       result_status[RES_ET_BIT] = early_term;
+      result_status[RES_PM_LSB +: 12] = best_metric;
       if (crc_ok) begin
         result_status[RES_CRC_OK_BIT] = 1'b1;
         result_status[RES_ENTRY_LSB +: 3] = lowest_entry;
         result_status[RES_WORDS_LSB +: 2] = words;
-        result_status[RES_PM_LSB +: 12] = best_metric;
       end
     end
   end
