@@ -7,12 +7,14 @@ CHECKS := slvt_share engine_utilization top_channels ingress_latency decision_lo
 # databases and netlists; the SLVT share takes each level's final netlist once it exists
 SLVT_ENGINE ?= $(firstword $(wildcard build/pdec_engine/6_final.v) build/pdec_engine/1_synth.v)
 SLVT_TOP ?= $(firstword $(wildcard build/pdec_top/6_final.v) build/pdec_top/1_synth.v)
-ENGINE_PLACED ?= build/pdec_engine/4_place.odb
-TOP_PLACED ?= build/pdec_top/4_place.odb
+# release 1.1 keeps release 1.0's placement and scan chains, which that release's rebuilt flow holds
+START_BUILD ?= build/release_1_0/src/build
+ENGINE_PLACED ?= $(START_BUILD)/pdec_engine/4_place.odb
+TOP_PLACED ?= $(START_BUILD)/pdec_top/4_place.odb
 ENGINE_SYNTH ?= build/pdec_engine/1_synth.v
 TOP_SYNTH ?= build/pdec_top/1_synth.v
-ENGINE_SCAN_CHAINS ?= build/pdec_engine/scan_chains.tsv
-TOP_SCAN_CHAINS ?= build/pdec_top/scan_chains.tsv
+ENGINE_SCAN_CHAINS ?= $(START_BUILD)/pdec_engine/scan_chains.tsv
+TOP_SCAN_CHAINS ?= $(START_BUILD)/pdec_top/scan_chains.tsv
 FLAT_TOP_NETLIST ?= build/pdec_top/6_final.v
 FLAT_ENGINE_NETLIST ?= build/pdec_engine/6_final.v
 FLAT_TOP_SPEF ?= build/pdec_top/6_final.spef
