@@ -244,7 +244,15 @@ capture        0               0 or 1           943 ps      functional mode, ``s
 Hand-off files
 --------------
 
-``make handoff`` writes ``build/handoff/``, building first whatever it needs. Every file is made from the same commit, which the manifest records with each file's size and sha256. The target fails when a view is missing or empty, when a clock-to-output arc of a Liberty view is not faster at FF than at TT and at TT than at SS, when the top's GDS does not place the engine once for each instance, or when the last flat run did not pass. The kit has one set of extraction rules, so the three SPEF files of a level are the same extraction under each corner's name. The SDC files count the budgets from the mean clock arrival through the sign-off's budget helper (``at_mean_arrival``), which they source; a tool without it can take the budgets from the tables of this chapter.
+``make handoff`` writes ``build/handoff/``, building first whatever it needs. Every file is made from the same commit, which the manifest records with each file's size and sha256. The target fails when a view is missing or empty, when a clock-to-output arc of a Liberty view is not faster at FF than at TT and at TT than at SS, when the top's GDS does not place the engine once for each instance, or when the last flat run did not pass.
+
+The SPEF files are the sign-off's own extraction of the final layout, with the kit's rules and the cut resistances of the kit's RC settings. The kit has one set of extraction rules, so the three SPEF files of a level are the same extraction under each corner's name. The router's extraction, which the flow times with, reads the worst functional setup slack at SS 6 ps lower at the engine and 19 ps lower at the top than the sign-off does.
+
+Each SDC file is the level's constraint set with its port budgets written against a named pin. The constraint set counts the budgets from the mean clock arrival at the level's registers through the sign-off's budget helper, which gives the clock pin of the register nearest that mean once the tree is built, memories and clock gates left out. The hand-off writes that pin into every budget as ``-clock clk -reference_pin``, so the files source nothing. The pin is picked on the level's SPEF at each corner. The corners pick different pins, so there is one file for each level, mode and corner (``pdec_engine_func_SS.sdc`` and so on), and the manifest names each pin. Writing the files fails when a constraint sources another file or when a budget cannot be written out.
+
+OpenSTA misreads the kit's clock gate (``ICGx1``) once ``SE`` is tied high, as in shift mode. Its falling arc from ``CLK`` to ``GCLK`` carries the condition ``ENA`` or ``SE``, which then holds, and the timer drops the unconditional arc, so no rising edge reaches the gated registers. The sign-off and the hand-off's own sessions read the kit's sequential Liberty without that one condition, and an OpenSTA session on the hand-off must do the same.
+
+``make handoff-timing`` times the hand-off alone in a fresh session for each level, mode and corner, with the kit's Liberty and, at the top, the engine's hand-off Liberty, and writes the worst setup and hold slack of each to ``build/handoff_timing/slack.tsv``. ``make handoff-compare`` holds that table against the reports of the last sign-off run of each level and fails where a slack differs by more than 1 ps, unless the difference is listed with its cause.
 
 ====================  =======================================  =========================  ==============================
 Contents              Levels                                   Views                      Built by
@@ -258,7 +266,8 @@ Liberty               engine, top                              SS, TT and FF    
 routed netlist        engine, top                              one each                   ``make handoff``, from
                                                                                           ``make BLOCK=... route``
 SPEF                  engine, top                              one per corner             ``make handoff``
-SDC                   engine, top                              ``func`` and ``shift``     ``make handoff``
+SDC                   engine, top                              ``func`` and ``shift``,    ``make handoff``
+                                                               one per corner
 flat timing reports   top with all six engines                 both modes at SS and FF    ``make handoff``
 manifest              every file above                         size, sha256, commit       ``make handoff``
 ====================  =======================================  =========================  ==============================

@@ -152,6 +152,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--level", action="append", required=True)
     parser.add_argument("--note", action="append", default=[])
+    parser.add_argument("--notes", action="append", default=[], help="a file of notes, one a line")
     parser.add_argument("--optional", action="append", default=[], help="FOLDER=PATTERN, none matching is allowed")
     parser.add_argument("files", nargs="+", help="DESTINATION=SOURCE")
     options = parser.parse_args()
@@ -179,8 +180,15 @@ def main():
             shutil.copyfile(source, target)
             copied.append(destination)
 
-    # timing models of each level in corner order
     notes = list(options.note)
+    for path in options.notes:
+        try:
+            with open(path) as handle:
+                notes += [line for line in handle.read().splitlines() if line.strip()]
+        except OSError as error:
+            faults.append(f"cannot read the notes in {path}: {error.strerror}")
+
+    # timing models of each level in corner order
     if not faults:
         for level in options.level:
             libraries = {corner: sources.get(f"lib/{level}_{corner}.lib") for corner in CORNERS}
