@@ -1,5 +1,6 @@
 EQUIV_BLOCK ?= pdec_engine
-EQUIV_NETLIST ?= build/$(EQUIV_BLOCK)/3_gplace.v
+# the final netlist, which in release 1.1 is the ECO of release 1.0's routed engine
+EQUIV_NETLIST ?= build/$(EQUIV_BLOCK)/6_final.v
 
 .PHONY: check-equiv
 
