@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 2a08b5b, tagged ``v1.0``. From a clean checkout of that commit, with an empty build folder, one call of ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` built both levels from their sources to GDS and ran the engine's whole sign-off, the project's own checks beside it, and then the top's whole sign-off, each with the release bars. ``make handoff THREADS=8`` followed. The checkout stood beside the project's home, so lock compared the limits with the locked copies, and record compared every main figure with the figures of engine sign-off 10 and top sign-off 6.
+Release 1.0 is commit 2a08b5b (2a08b5b8191aafce6e252961c506861d543fa16a). The repository carries no tags, so the release is named by its commit alone. From a clean checkout of that commit, with an empty build folder, one call of ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` built both levels from their sources to GDS and ran the engine's whole sign-off, the project's own checks beside it, and then the top's whole sign-off, each with the release bars. ``make handoff THREADS=8`` followed. The checkout stood beside the project's home, so lock compared the limits with the locked copies, and record compared every main figure with the figures of engine sign-off 10 and top sign-off 6.
 
 Both levels passed, and so did every own check::
 
