@@ -7,7 +7,6 @@ include tb/engine/engine.mk
 include flow/flow.mk
 include tools/equiv.mk
 include checks/checks.mk
-include flow/eco.mk
 include flow/handoff.mk
 
 .PHONY: check check-function check-flow check-equiv sim clean

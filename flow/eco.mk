@@ -11,6 +11,7 @@ START_FILES := $(START_BUILD)/pdec_engine/6_final.odb $(START_BUILD)/pdec_engine
   $(START_BUILD)/pdec_top/1_synth.v $(START_BUILD)/pdec_top/6_final.odb $(START_BUILD)/pdec_top/6_final.def $(START_BUILD)/pdec_top/6_final.v \
   $(START_BUILD)/pdec_top/6_final.spef $(START_BUILD)/pdec_top/4_place.odb $(START_BUILD)/pdec_top/scan_chains.tsv
 
+KIT_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_EDITS := flow/pdec_engine/eco_1_1.edits
 ECO_HAND := flow/pdec_engine/eco_1_1.hand
 ECO_LIBS = $(foreach vt,R L,$(foreach group,INVBUF_$(vt)VT_SS_nldm_220122.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz \

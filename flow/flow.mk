@@ -184,7 +184,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 signoff: build/pdec_engine/6_final.gds $(ENGINE_VIEWS)/pdec_engine_SS.lib build/pdec_top/6_final.gds
 	status=0; \
-	$(MAKE) --no-print-directory -f flow/flow.mk feed-points FEED_POINTS_OUT=build/pdec_top/feed_points.toml && \
+	$(MAKE) --no-print-directory feed-points FEED_POINTS_OUT=build/pdec_top/feed_points.toml && \
 	  cmp build/pdec_top/feed_points.toml signoff/pdec_top.sources.toml || \
 	  { echo "signoff/pdec_top.sources.toml is not what the floorplan gives: run make feed-points"; status=1; }; \
 	mkdir -p build/checks; \
@@ -220,3 +220,6 @@ ci-flow: build/pdec_engine/3_gplace.def build/pdec_top/1_synth.v
 	CHECK_BLOCK=pdec_engine CHECK_DB=build/pdec_engine/3_gplace.odb $(PNR_RUN) flow/check_floorplan.tcl
 	signoff run signoff/pdec_engine.toml --early build/pdec_engine/3_gplace.def
 	signoff run signoff/pdec_top.toml --early build/pdec_top/1_synth.v
+
+# release 1.1: the engine's final layout is an ECO of release 1.0's, and the top keeps release 1.0's
+include flow/eco.mk
