@@ -3,6 +3,8 @@ Integration
 
 ``pdec_top`` is a hard block for the modem's baseband in ASAP7. It runs on one clock of 1.06 GHz (943 ps) and is closed at SS, 0.63 V, 100 C with 5% OCV, with hold also met at FF. Inside it six copies of one hardened engine, ``pdec_engine``, sit in two rows around a spine of top logic. The block is delivered with the views listed under Hand-off files. The ports and their protocol are described in the interface chapter, and this chapter gives what is needed to place, power, clock, time and test the block.
 
+Release 1.1 changes the result packet's metric field for candidates that fail the CRC (interface chapter). The engine was changed by an ECO on release 1.0's layout, so its outline, pins, power pins and clock tree are unchanged, and the top's layout is release 1.0's. The hand-off's SDC files are now self-contained, one for each level, mode and corner, and its SPEF files are the sign-off's own extraction (Hand-off files).
+
 Outline
 -------
 
@@ -322,7 +324,7 @@ The top's IR drop is close to its share and holds only       2.25% of 2.5% on VD
 with the upper grid feeding at every point of Feed points
 Power and IR drop rest on the estimate of 1.2 mW for         100.8 mW of 500.6 mW                  top sign-off 6
 every memory
-Memory timing comes from one typical view with a doubled     engine setup +17.0 ps at SS, hold     engine sign-off 10
+Memory timing comes from one typical view with a doubled     engine setup +15.2 ps at SS, hold     release 1.1, engine
 derate                                                       +16.2 ps at FF
 The clock skew at the top's port registers is close to       46.5 ps against 47.2 ps at SS         top sign-off 6
 its limit
