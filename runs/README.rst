@@ -48,11 +48,11 @@ top sign-off 6            sign-off     +46.9 ps    0      +9.2 ps      0        
 flat timing 7             sign-off     +10.9 ps    0      +10.1 ps     -         -      -               engine_rebudget.rst
 release 1.0, engine       sign-off     +17.0 ps    0      +16.2 ps     0         0      11,657 um2      release_1_0.rst
 release 1.0, top          sign-off     +46.9 ps    0      +9.2 ps      0         0      3,198 um2       release_1_0.rst
-engine sign-off 11        sign-off     +15.2 ps    0      +16.2 ps     0         0      11,658 um2      release_1_1.rst
+engine sign-off 11        sign-off     +17.0 ps    0      +16.2 ps     0         0      11,661 um2      release_1_1.rst
 engine sign-off 12        sign-off     +15.2 ps    0      +16.2 ps     0         0      11,658 um2      release_1_1.rst
 flat timing 8             sign-off     +94.8 ps    0      +64.9 ps     -         -      -               release_1_1.rst
 release 1.1, engine       sign-off     +15.2 ps    0      +16.2 ps     0         0      11,658 um2      release_1_1.rst
-release 1.1, top          sign-off     +46.9 ps    0      +9.2 ps     0         0      3,198 um2       release_1_1.rst
+release 1.1, top          sign-off     +46.9 ps    0      +9.2 ps      0         0      3,198 um2       release_1_1.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
 A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.
