@@ -120,14 +120,28 @@ The static IR-drop limit of 3% is shared as 2.5% at the top and 0.5% inside an e
 ========  ======  =================  =================  ==============================  ==================
 Level     Share   VDD                VSS                Worst place                     Run
 ========  ======  =================  =================  ==============================  ==================
-top       2.5%    2.25% (14.2 mV)    1.65% (10.4 mV)    ``u_engine_2`` (VDD),           top sign-off 6
+top       2.5%    2.25% (14.2 mV)    1.65% (10.4 mV)    ``u_engine_2`` (VDD),           release 1.1, top
                                                         ``u_engine_4`` (VSS)
-engine    0.5%    0.442%             0.418%             at the channel buffer           engine sign-off 10
+engine    0.5%    0.442% (2.78 mV)   0.418% (2.63 mV)   at the channel buffer           release 1.1, engine
                                                         ``u_input.u_chan_0``
 sum       3%      2.69%              2.07%
 ========  ======  =================  =================  ==============================  ==================
 
-The top's analysis feeds each engine's M6 pins with the engine's own power of 83.0 mW. The block draws 500.6 mW at SS (top sign-off 6).
+The top's analysis feeds each engine's M6 pins with the engine's own signed-off power of 83.04 mW. That power counts every memory twice, once with its own energy from the kit's Liberty and once with the 1.2 mW for each memory that the engine's limits add. The power and the IR drop are therefore conservative estimates. The parts at SS on the workload:
+
+=======================================  =========  ===================
+Part                                     Power      Run
+=======================================  =========  ===================
+engine standard cells                    17.96 mW   release 1.1, engine
+engine memories (14), kit Liberty        48.28 mW   release 1.1, engine
+engine memories, 1.2 mW each added       16.80 mW   release 1.1, engine
+engine, signed off                       83.04 mW   release 1.1, engine
+top standard cells                       2.34 mW    release 1.1, top
+six engines at 83.04 mW                  498.24 mW  release 1.1, top
+block, signed off                        500.58 mW  release 1.1, top
+=======================================  =========  ===================
+
+Without the added 1.2 mW for each memory, the same runs come to 66.24 mW for an engine and 399.78 mW for the block.
 
 Clock
 -----
@@ -282,10 +296,11 @@ The memories are the kit's abstract macros (``fakeram_256x64``, ``fakeregfile_12
 =======================  ========================================================  ==============================
 Figure                   Rests on                                                  Run
 =======================  ========================================================  ==============================
-power, 500.6 mW block,   1.2 mW for every memory, 100.8 mW of the block's power    top sign-off 6,
-83.0 mW per engine                                                                 engine sign-off 10
-IR drop, every figure    the same power, and the upper grid as modelled under      top sign-off 6,
-                         Feed points                                               engine sign-off 10
+power, 500.58 mW block,  each memory's Liberty energy plus an added 1.2 mW for     release 1.1, top,
+83.04 mW per engine      every memory (100.8 mW of the block's), so the memories   release 1.1, engine
+                         count twice
+IR drop, every figure    the same power, and the upper grid as modelled under      release 1.1, top,
+                         Feed points                                               release 1.1, engine
 memory timing            one typical view for every corner, with a derate of 10%   every timing run
                          late and early, twice the cells'
 memory hold              about 50 ps at every corner, covered by five BUFx2 on     Plan, Floorplan
@@ -320,10 +335,10 @@ Known limitations
 ===========================================================  ====================================  ==============================
 Limitation                                                   Figure                                Run
 ===========================================================  ====================================  ==============================
-The top's IR drop is close to its share and holds only       2.25% of 2.5% on VDD                  top sign-off 6
+The top's IR drop is close to its share and holds only       2.25% of 2.5% on VDD                  release 1.1, top
 with the upper grid feeding at every point of Feed points
-Power and IR drop rest on the estimate of 1.2 mW for         100.8 mW of 500.6 mW                  top sign-off 6
-every memory
+Power and IR drop are conservative, because every memory     100.8 mW of 500.58 mW added           release 1.1, top
+counts with its Liberty energy and another 1.2 mW
 Memory timing comes from one typical view with a doubled     engine setup +15.2 ps at SS, hold     release 1.1, engine
 derate                                                       +16.2 ps at FF
 The clock skew at the top's port registers is close to       46.5 ps against 47.2 ps at SS         top sign-off 6

@@ -306,7 +306,21 @@ Every flip-flop is a scan flip-flop. Each engine has eight chains, ordered along
 Power
 -----
 
-The engine has M1 and M2 rails, M5 straps and M6 straps of 0.288 um at a 5.4 um pitch, VDD and VSS alternating every 2.7 um and centred on the core, so that an engine placed MX shows the same pins as one placed R0. The M6 straps are the engine's supply pins. The top adds M7 straps of 0.544 um at 10.8 um over everything, an M8 strap of 1.6 um over every M6 pin of the engines, and M9 straps. M8 and M9 carry no signal. The M8 straps run parallel to the M6 pins, VDD and VSS in turn every 2.7 um, and leave 1.1 um between them, the kit's spacing for wide M8. Because the lower row is mirrored, its pins lie 0.54 um off the upper row's in phase, so the straps are centred between the two, which the grid script finds from the engines' pins. Each pin's share of its engine's current then rises through one via stack to M8. The M9 straps are 1.8 um wide, the widest under the kit's 2 um limit, VDD and VSS in turn every 10.8 um, so each net's straps stand 21.6 um apart. The modem's upper grid is modelled by straps that run east to west, one for each net every 43.2 um, and feed every M9 strap of that net where they cross it (333 points on VDD and 370 on VSS, which ``make feed-points`` writes from the floorplan for the sign-off). The first mesh, of 1.6 um straps at 43.2 um fed every 86.4 um in both directions, dropped 15.7% on VDD and 16.3% on VSS in the top's first whole sign-off run, almost all of it along the M9 straps between feed points. With M8 straps 21.6 um apart for each net, a pin's share ran up to 10.8 um along an M7 strap to the nearest one, and the drop was 4.49% at an engine's centre, where the analysis feeds the pins. The M7 straps over each engine come from a grid of the engine's own, with a VDD and a VSS strap 0.35 um either side of its centre line. IR drop is judged at SS with 1.2 mW for each memory. The 3% budget is shared as 0.5% inside an engine and 2.5% at the top, because their drops add.
+The engine has M1 and M2 rails, M5 straps and M6 straps of 0.288 um at a 5.4 um pitch, VDD and VSS alternating every 2.7 um and centred on the core, so that an engine placed MX shows the same pins as one placed R0. The M6 straps are the engine's supply pins. The top adds M7 straps of 0.544 um at 10.8 um over everything, an M8 strap of 1.6 um over every M6 pin of the engines, and M9 straps. M8 and M9 carry no signal. The M8 straps run parallel to the M6 pins, VDD and VSS in turn every 2.7 um, and leave 1.1 um between them, the kit's spacing for wide M8. Because the lower row is mirrored, its pins lie 0.54 um off the upper row's in phase, so the straps are centred between the two, which the grid script finds from the engines' pins. Each pin's share of its engine's current then rises through one via stack to M8. The M9 straps are 1.8 um wide, the widest under the kit's 2 um limit, VDD and VSS in turn every 10.8 um, so each net's straps stand 21.6 um apart. The modem's upper grid is modelled by straps that run east to west, one for each net every 43.2 um, and feed every M9 strap of that net where they cross it (333 points on VDD and 370 on VSS, which ``make feed-points`` writes from the floorplan for the sign-off). The first mesh, of 1.6 um straps at 43.2 um fed every 86.4 um in both directions, dropped 15.7% on VDD and 16.3% on VSS in the top's first whole sign-off run, almost all of it along the M9 straps between feed points. With M8 straps 21.6 um apart for each net, a pin's share ran up to 10.8 um along an M7 strap to the nearest one, and the drop was 4.49% at an engine's centre, where the analysis feeds the pins. The M7 straps over each engine come from a grid of the engine's own, with a VDD and a VSS strap 0.35 um either side of its centre line. The 3% budget is shared as 0.5% inside an engine and 2.5% at the top, because their drops add.
+
+IR drop is judged at SS with the sign-off's power on the workload, which counts every memory twice. Each memory's own energy comes from the kit's Liberty. On ``fakeram7_256x32`` that is 1.345 pJ for each edge of the clock pin and 128.9 uW of leakage, 2.98 mW at 1.06 GHz, and ``fakeregfile_128x64`` draws twice the clock energy, from its read and its write clock. The engine's limits then add 1.2 mW for each memory (``power.macro_mw``). The top takes each engine at its own run's power. Both the power and the IR drop are therefore conservative estimates.
+
+==================================  =========  ===================
+Part                                Power      Run
+==================================  =========  ===================
+engine standard cells               17.96 mW   release 1.1, engine
+engine memories (14), kit Liberty   48.28 mW   release 1.1, engine
+engine memories, 1.2 mW each added  16.80 mW   release 1.1, engine
+engine, signed off                  83.04 mW   release 1.1, engine
+top standard cells                  2.34 mW    release 1.1, top
+six engines at 83.04 mW             498.24 mW  release 1.1, top
+block, signed off                   500.58 mW  release 1.1, top
+==================================  =========  ===================
 
 Timing budgets
 --------------
