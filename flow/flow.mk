@@ -26,12 +26,12 @@ resolution_top := 0.25
 
 # inputs of each stage; a stage runs again when their content changes, whatever their dates
 common_inputs = flow/libraries.tcl flow/load.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-  $(wildcard flow/$(1)/groups.tcl) $(wildcard flow/$(1)/taps.tcl) $(extra_libs_$(1)) $(extra_lefs_$(1))
+  $(wildcard flow/$(1)/groups.tcl) $(wildcard flow/$(1)/taps.tcl) flow/hold.tcl $(extra_libs_$(1)) $(extra_lefs_$(1))
 synth_inputs = $(DESIGNS)/$(1).json $(call design_files,$(1)) tools/synth.tcl flow/libraries.tcl \
   constraints/$(1)_func.sdc $(extra_libs_$(1))
 floorplan_inputs = build/$(1)/1_synth.v $(call common_inputs,$(1)) flow/macros.tcl flow/scan_swap.tcl \
   flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl
-gplace_inputs = build/$(1)/2_floorplan.odb $(call common_inputs,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl \
+gplace_inputs = build/$(1)/2_floorplan.odb $(call common_inputs,$(1)) flow/$(1)/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
   flow/design_checks.tcl flow/report_timing.tcl
 place_inputs = build/$(1)/3_gplace.odb $(call common_inputs,$(1)) flow/$(1)/place.tcl \
   flow/design_checks.tcl flow/report_timing.tcl
@@ -66,7 +66,7 @@ endef
 
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: FORCE synth floorplan gplace place clock groute droute route gds picture routed-picture views signoff check-floorplan early ci-flow feed-points port-groups
+.PHONY: FORCE synth floorplan gplace place clock groute droute route gds picture routed-picture views signoff check-floorplan early ci-flow feed-points port-groups congestion-picture
 
 build/%/synth.sha: FORCE $$(extra_libs_$$*)
 	$(call content_hash,$(call synth_inputs,$*))
@@ -140,6 +140,8 @@ build/%/3_gplace.def: build/%/3_gplace.odb
 	@test -e $@
 build/%/4_place.def: build/%/4_place.odb
 	@test -e $@
+build/%/5_clock.def: build/%/5_clock.odb
+	@test -e $@
 
 # timing views and abstract of the routed engine, one corner a session
 $(ENGINE_VIEWS)/pdec_engine_SS.lib: build/pdec_engine/views.sha
@@ -153,13 +155,29 @@ $(ENGINE_VIEWS)/pdec_engine.lef $(ENGINE_VIEWS)/pdec_engine_TT.lib $(ENGINE_VIEW
 $(IMAGES)/%_placed.png: build/pdec_$$*/picture.sha
 	@mkdir -p $(IMAGES)
 	PICTURE_DEF=build/pdec_$*/4_place.def PICTURE_LEFS="$(extra_lefs_pdec_$*)" PICTURE_FILE=$@ PICTURE_RESOLUTION=$(resolution_$*) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/pdec_$*/logs/picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -gui flow/picture.tcl > build/pdec_$*/logs/picture.log 2>&1
 	@test -e $@
 $(IMAGES)/%_routed.png: build/pdec_$$*/routed_picture.sha
 	@mkdir -p $(IMAGES)
 	PICTURE_DEF=build/pdec_$*/6_final.def PICTURE_LEFS="$(extra_lefs_pdec_$*)" PICTURE_FILE=$@ PICTURE_RESOLUTION=$(resolution_$*) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/pdec_$*/logs/routed_picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -gui flow/picture.tcl > build/pdec_$*/logs/routed_picture.log 2>&1
 	@test -e $@
+
+# the engine's routing congestion after global routing, as a second router reads it
+congestion_picture_inputs := build/pdec_engine/5_clock.def flow/libraries.tcl flow/pdec_engine/setup.tcl \
+  constraints/pdec_engine_func.sdc flow/congestion_picture.tcl
+
+build/pdec_engine/congestion_picture.sha: FORCE build/pdec_engine/5_clock.odb
+	$(call content_hash,$(congestion_picture_inputs))
+
+$(IMAGES)/engine_congestion.png: build/pdec_engine/congestion_picture.sha
+	@mkdir -p $(IMAGES)
+	THREADS=$(THREADS) CONGESTION_DEF=build/pdec_engine/5_clock.def CONGESTION_REPORT=build/pdec_engine/reports/congestion.txt \
+	  CONGESTION_PICTURE=$@ CONGESTION_RESOLUTION=$(resolution_engine) \
+	  QT_QPA_PLATFORM=offscreen openroad -gui flow/congestion_picture.tcl > build/pdec_engine/logs/congestion_picture.log 2>&1
+	@test -e $@
+
+congestion-picture: $(IMAGES)/engine_congestion.png
 
 synth: build/$(BLOCK)/1_synth.v
 floorplan: build/$(BLOCK)/2_floorplan.odb
@@ -214,12 +232,16 @@ check-floorplan: build/$(BLOCK)/4_place.odb
 early: build/$(BLOCK)/4_place.def
 	signoff run signoff/$(BLOCK).toml --early $<
 
-# what CI runs: the engine through global placement, its floorplan check and early sign-off, and the
-# top's constraints on its synthesized netlist
-ci-flow: build/pdec_engine/3_gplace.def build/pdec_top/1_synth.v
+# what CI runs: the engine through routing, its floorplan check on the placed and the routed layout
+# (the spare cells held against placement) and once on a routed layout without one spare cluster,
+# which it must refuse, early sign-off, and the top's constraints on its synthesized netlist
+ci-flow: build/pdec_engine/3_gplace.def build/pdec_engine/6_final.odb build/pdec_top/1_synth.v
 	CHECK_BLOCK=pdec_engine CHECK_DB=build/pdec_engine/3_gplace.odb $(PNR_RUN) flow/check_floorplan.tcl
+	CHECK_BLOCK=pdec_engine CHECK_DB=build/pdec_engine/6_final.odb CHECK_REFERENCE=build/pdec_engine/3_gplace.odb \
+	  $(PNR_RUN) flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory -f checks/checks.mk bad-spare_cells
 	signoff run signoff/pdec_engine.toml --early build/pdec_engine/3_gplace.def
 	signoff run signoff/pdec_top.toml --early build/pdec_top/1_synth.v
 
-# release 1.1: the engine's final layout is an ECO of release 1.0's, and the top keeps release 1.0's
+# fixes on a released layout
 include flow/eco.mk

@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/pdec_engine/setup.tcl
+source flow/hold.tcl
 set stage clock
 set corners {SS FF}
 set modes {func shift}
@@ -89,9 +90,10 @@ read_constraints
 estimate_parasitics -placement
 
 # setup binds at SS and hold at FF; the hold margin carries 5 ps more than the top's, because
-# flat timing across the levels reads hold inside the engine worse than the engine alone
+# flat timing across the levels reads hold inside the engine worse than the engine alone; the
+# scan_in paths wait for routing, where they came out 10 ps over their margin after a repair here
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {repair_timing -hold -hold_margin} 0
 detailed_placement
 check_placement
 

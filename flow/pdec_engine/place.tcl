@@ -7,6 +7,7 @@ if {$::env(PLACE_STEP) eq "global"} {
   set load_from $build_dir/2_floorplan.odb
   source flow/load.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  source flow/spare_cells.tcl
 
   global_placement -timing_driven -routability_driven -density $place_density
 

@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 source flow/pdec_engine/setup.tcl
 source $::env(FLOW_HOOKS)/route.tcl
+source flow/hold.tcl
 set corners {SS FF}
 set modes {func shift}
 set ::clock_tree_built 1
@@ -48,7 +49,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold {repair_timing -hold -hold_margin}
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $report_dir/groute_incremental_congestion.rpt
@@ -78,8 +79,9 @@ if {$::env(ROUTE_STEP) eq "detailed"} {
   }
 
   # extracted wires read hold some 15 ps worse than global routes, so the repair runs again on them
-  repair_on_extracted_wires $routed_setup_margin $hold_margin $platform/rcx_patterns.rules \
-    $slew_margin $cap_margin
+  repair_hold [list apply {{margin} {
+    repair_on_extracted_wires $::routed_setup_margin $margin $::platform/rcx_patterns.rules $::slew_margin $::cap_margin
+  }}]
   set markers [detailed_route_num_drvs]
   puts "detailed route: $markers violations"
   if {$markers > 0} {
@@ -93,6 +95,14 @@ if {$::env(ROUTE_STEP) eq "final"} {
   set stage final
   set load_from $build_dir/6_2_droute.odb
   source flow/load.tcl
+
+  # the spare registers join the other spare cells under dont_touch once their clock, scan enable and
+  # chain nets are routed, since until then the tree builder and the repairs must be free to rewire them
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_register_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
   set_propagated_clock [all_clocks]
   set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -43,10 +43,38 @@ set port_buffer BUFx12f_ASAP7_75t_R
 # placement
 set place_density 0.62
 
+# spare cells: one kit a cluster, every site within reach of a cluster's centre; the lattice's rows
+# stand a pitch apart, so its points cover the rows with 5 um to spare for the moves off macros
+set spare_kit {
+  register SDFHx2_ASAP7_75t_L 1
+  mux AO22x2_ASAP7_75t_L 2
+  inverter INVx2_ASAP7_75t_L 3
+  buffer BUFx4_ASAP7_75t_L 1
+  nand NAND2x2_ASAP7_75t_L 1
+  nor NOR2x2_ASAP7_75t_L 1
+  and AND2x2_ASAP7_75t_L 1
+  andor AO21x2_ASAP7_75t_L 1
+  orand OA21x2_ASAP7_75t_L 1
+  andor32 AO32x2_ASAP7_75t_L 2
+  andor332 AO332x2_ASAP7_75t_L 1
+  orand332 OA332x2_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_inputs_per_tie 16
+set spare_reach 30.0
+set spare_pitch 25.0
+set spare_cluster_rows 3
+set spare_cluster_width 4.0
+# the crossbar's densest region, in the gap between bank_3 and bank_4 and the band below it
+set spare_avoid {{110 105 125 125}}
+
 # repair: a tenth of every slew and capacitance limit stays in hand
 set slew_margin 10
 set cap_margin 10
-set hold_margin 15
+set hold_margin 25
+# the input ports keep release 1.1's margin, since their hold buffers cost the scan-input budgets'
+# setup, the engine's thinnest
+set port_hold_margin 15
 set routed_setup_margin 5
 
 # routing: a fifth of the tracks below M6 stay with the detailed router, which is enough at the

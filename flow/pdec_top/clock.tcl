@@ -3,6 +3,7 @@ source flow/pdec_top/setup.tcl
 source flow/macros.tcl
 source flow/pdec_top/groups.tcl
 source flow/pdec_top/taps.tcl
+source flow/hold.tcl
 set stage clock
 set corners {SS FF}
 set modes {func shift}
@@ -206,8 +207,10 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# the input ports are repaired here already: left for routing, the out_ready paths kept +8.5 ps of
+# hold at FF, because the routed setup margin then left no room for a whole hold buffer
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {repair_timing -hold -hold_margin}
 join_groups
 detailed_placement
 check_placement

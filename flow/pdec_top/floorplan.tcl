@@ -100,8 +100,10 @@ add_region east [list [list $upper_row_end $spine_bottom [expr {$core_lx + $core
 source flow/pdec_top/groups.tcl
 join_groups
 
+# the channels between engines keep no rows: they are the engines' routing channels, and no spare
+# cluster may stand there
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $channel_row_width
 
 source flow/pdec_top/grid.tcl
 

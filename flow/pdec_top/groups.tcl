@@ -24,7 +24,7 @@ proc join_groups {} {
   for {set pass 0} {$pass < 30} {incr pass} {
     set changed 0
     foreach inst [$block_db getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch]} continue
+      if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
       set master [$inst getMaster]
       if {[$master isBlock] || [$master getType] ne "CORE"} continue
       if {[clock_tree_buffer $inst]} continue

@@ -101,6 +101,7 @@ if {$::env(PLACE_STEP) eq "global"} {
   source flow/load.tcl
   source flow/macros.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  source flow/spare_cells.tcl
 
   global_placement -timing_driven -routability_driven -density $place_density
   source flow/scan_stitch.tcl

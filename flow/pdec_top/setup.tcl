@@ -36,6 +36,32 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # placement
 set place_density 0.55
+set channel_row_width 12.0
+
+# spare cells: the engine's kit, reach and lattice
+set spare_kit {
+  register SDFHx2_ASAP7_75t_L 1
+  mux AO22x2_ASAP7_75t_L 2
+  inverter INVx2_ASAP7_75t_L 3
+  buffer BUFx4_ASAP7_75t_L 1
+  nand NAND2x2_ASAP7_75t_L 1
+  nor NOR2x2_ASAP7_75t_L 1
+  and AND2x2_ASAP7_75t_L 1
+  andor AO21x2_ASAP7_75t_L 1
+  orand OA21x2_ASAP7_75t_L 1
+  andor32 AO32x2_ASAP7_75t_L 2
+  andor332 AO332x2_ASAP7_75t_L 1
+  orand332 OA332x2_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_inputs_per_tie 16
+set spare_reach 30.0
+set spare_pitch 25.0
+set spare_cluster_rows 3
+set spare_cluster_width 4.0
+# the corner where the spine meets the column east of engine 2, the merger's mouth, where the
+# first global route read 411% of capacity
+set spare_avoid {{722 229 742 249}}
 
 # clock trunk: buffers along the spine at most a step apart, taps just off each engine's clock pin
 set trunk_buffer BUFx12f_ASAP7_75t_R
@@ -47,10 +73,15 @@ set tap_delay_guess 30.0
 # repair: a tenth of every slew and capacitance limit stays in hand
 set slew_margin 10
 set cap_margin 10
-set hold_margin 10
+# hold repair leaves many scan hops at its margin, which sign-off reads about a picosecond lower;
+# release 1.1's margin of 10 ps left the hops at +9.2 ps at FF
+set hold_margin 20
+# the input ports' hold at FF reads up to 12 ps worse at sign-off than here, bit by bit (release
+# 1.2's layouts), and their setup at SS had 87 ps to spare at a margin of 20 ps
+set port_hold_margin 30
 # the sign-off timer reads the scan and port paths at the merger up to 17 ps slower than the
-# router's extraction
-set routed_setup_margin 20
+# router's extraction, and release 1.1 signed off with +46.9 ps, which no later layout may undercut
+set routed_setup_margin 60
 set routed_clock_slew 55
 
 # routing: the top fills under 4% of its tracks but at the spine's east end, where the results
