@@ -2,19 +2,21 @@ include tools/checks.mk
 
 CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
-CHECKS := slvt_share engine_utilization top_channels ingress_latency decision_loop xcheck scan_shift flat_timing
+CHECKS := slvt_share engine_utilization top_channels ingress_latency decision_loop xcheck scan_shift flat_timing spare_cells
 
 # databases and netlists; the SLVT share takes each level's final netlist once it exists
 SLVT_ENGINE ?= $(firstword $(wildcard build/pdec_engine/6_final.v) build/pdec_engine/1_synth.v)
 SLVT_TOP ?= $(firstword $(wildcard build/pdec_top/6_final.v) build/pdec_top/1_synth.v)
-# release 1.1 keeps release 1.0's placement and scan chains, which that release's rebuilt flow holds
-START_BUILD ?= build/release_1_0/src/build
-ENGINE_PLACED ?= $(START_BUILD)/pdec_engine/4_place.odb
-TOP_PLACED ?= $(START_BUILD)/pdec_top/4_place.odb
+ENGINE_GPLACE ?= build/pdec_engine/3_gplace.odb
+TOP_GPLACE ?= build/pdec_top/3_gplace.odb
+ENGINE_PLACED ?= build/pdec_engine/4_place.odb
+TOP_PLACED ?= build/pdec_top/4_place.odb
+ENGINE_FINAL ?= build/pdec_engine/6_final.odb
+TOP_FINAL ?= build/pdec_top/6_final.odb
 ENGINE_SYNTH ?= build/pdec_engine/1_synth.v
 TOP_SYNTH ?= build/pdec_top/1_synth.v
-ENGINE_SCAN_CHAINS ?= $(START_BUILD)/pdec_engine/scan_chains.tsv
-TOP_SCAN_CHAINS ?= $(START_BUILD)/pdec_top/scan_chains.tsv
+ENGINE_SCAN_CHAINS ?= build/pdec_engine/scan_chains.tsv
+TOP_SCAN_CHAINS ?= build/pdec_top/scan_chains.tsv
 FLAT_TOP_NETLIST ?= build/pdec_top/6_final.v
 FLAT_ENGINE_NETLIST ?= build/pdec_engine/6_final.v
 FLAT_TOP_SPEF ?= build/pdec_top/6_final.spef
@@ -181,6 +183,41 @@ flat_timing:
 	done; \
 	python3 checks/combine.py flat_timing $(FLAT_MODES:%=$(FLAT_DIR)/%.verdict)
 
+# spare cells of each level's final layout, through the floorplan check, against those that global
+# placement put down; every spare line must pass and no other line may fail
+SPARE_DIR := $(CHECKS_DIR)/spare
+SPARE_LEVELS ?= pdec_engine pdec_top
+SPARE_LINES := kit reach ties keep-outs placement
+spare_db_pdec_engine = $(ENGINE_FINAL)
+spare_db_pdec_top = $(TOP_FINAL)
+spare_reference_pdec_engine = $(ENGINE_GPLACE)
+spare_reference_pdec_top = $(TOP_GPLACE)
+
+spare_cells:
+	@mkdir -p $(SPARE_DIR)
+	@rm -f $(SPARE_LEVELS:%=$(SPARE_DIR)/%.log)
+	@$(foreach level,$(SPARE_LEVELS),CHECK_BLOCK=$(level) CHECK_DB=$(spare_db_$(level)) \
+	  CHECK_REFERENCE=$(spare_reference_$(level)) THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) flow/check_floorplan.tcl > $(SPARE_DIR)/$(level).log 2>&1 || true;)
+	@status=0; verdict=""; \
+	for level in $(SPARE_LEVELS); do \
+	  log=$(SPARE_DIR)/$$level.log; \
+	  missing=$$(for line in $(SPARE_LINES); do grep -q "^pass spare $$line: " $$log 2>/dev/null || printf ' %s' $$line; done); \
+	  failures=$$(grep -c "^FAIL" $$log 2>/dev/null); \
+	  if [ -z "$$missing" ] && [ "$${failures:-0}" -eq 0 ] && grep -q "^floorplan check of $$level: passed" $$log; then \
+	    cells=$$(sed -n 's/^pass spare kit: \(.* um2\),.*/\1/p' $$log); \
+	    farthest=$$(sed -n 's/^pass spare reach: .*the farthest \([0-9.]* um\).*/\1/p' $$log); \
+	    verdict="$$verdict; $$level: $$cells, farthest site $$farthest"; \
+	  else \
+	    status=1; problem="$${failures:-0} failed"; \
+	    grep -q "^floorplan check of $$level: " $$log 2>/dev/null || problem="the floorplan check did not finish"; \
+	    verdict="$$verdict; $$level: $$problem$${missing:+, no passing spare line for$$missing}"; \
+	    verdict="$$verdict$$({ grep "^FAIL spare" $$log; grep "^FAIL" $$log; } 2>/dev/null | sed -n '1s/^FAIL /, such as /p'), see $$log"; \
+	  fi; \
+	done; \
+	echo "CHECK spare_cells $$([ $$status -eq 0 ] && echo PASS || echo FAIL) $${verdict#; }"; \
+	test $$status -eq 0
+
 # every check once on a bad input, which it must refuse
 BAD_DIR := $(CHECKS_DIR)/bad
 BAD_CHECKS := $(CHECKS:%=bad-%) bad-flat_budget
@@ -235,6 +272,13 @@ bad-scan_shift: $(SCAN_ENGINE_NETLIST) $(SCAN_DIR)/cells.v
 
 bad-flat_timing:
 	@$(call expect_fail,flat_timing,FLAT_TOP_SPEF=$(BAD_DIR)/missing.spef FLAT_ENGINE_SPEF=$(BAD_DIR)/missing.spef FLAT_DIR=$(BAD_DIR)/flat)
+
+# the engine without the spare cluster farthest from the others
+bad-spare_cells:
+	@mkdir -p $(BAD_DIR)
+	@BAD_KIND=spare_cluster BAD_DB=$(ENGINE_FINAL) BAD_OUT=$(BAD_DIR)/engine_spare_cluster.odb THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) checks/bad_layouts.tcl > $(BAD_DIR)/engine_spare_cluster.log 2>&1
+	@$(call expect_fail,spare_cells,ENGINE_FINAL=$(BAD_DIR)/engine_spare_cluster.odb SPARE_LEVELS=pdec_engine SPARE_DIR=$(BAD_DIR)/spare)
 
 # a result output budget tighter than what the top leaves the farthest instance
 bad-flat_budget:

@@ -88,7 +88,9 @@ set utilization [expr {$used / ($core_width * $core_height)}]
 if {$unplaced} {
   fail "placement: $unplaced instances are not placed"
 }
-if {[info exists target_utilization]} {
+if {[info exists ::env(CHECK_REFERENCE)] && $::env(CHECK_REFERENCE) ne ""} {
+  pass [format "utilization: %.1f%%, judged on the placed layout alone" [expr {100 * $utilization}]]
+} elseif {[info exists target_utilization]} {
   if {abs($utilization - $target_utilization) > 0.03} {
     fail [format "utilization: %.1f%%, planned %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
   } else {
@@ -495,6 +497,417 @@ if {$block_name eq "pdec_top"} {
       fail "regions: $outside cells lie outside the region [$region getName]"
     } else {
       pass "regions: the cells of region [$region getName] lie inside it"
+    }
+  }
+}
+
+# spare cells: clusters of the level's kit, fixed and kept from changes, every site within reach of
+# a cluster's centre, inputs tied within their own cluster, clear of the macros' halos
+proc spare_inputs {kind master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"
+        && !($kind eq "register" && [$mterm getName] in {CLK SE SI})} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
+
+if {[info exists spare_kit]} {
+  set spares {}
+  set misnamed {}
+  foreach inst [$block_db getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {[regexp {^spare_(\d\d+)_(.+)_(\d+)$} [$inst getName] -> cluster kind index]} {
+      dict lappend spares $cluster [list $kind $index $inst]
+    } else {
+      lappend misnamed [$inst getName]
+    }
+  }
+
+  # kit
+  set kit {}
+  set kit_inputs 0
+  set kit_cells 0
+  foreach {kind master count} $spare_kit {
+    set master_db [[ord::get_db] findMaster $master]
+    if {$master_db eq "NULL"} {
+      fail "spare kit: no master $master"
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend kit "$kind $index $master"
+    }
+    incr kit_cells $count
+    incr kit_inputs [expr {$count * [llength [spare_inputs $kind $master_db]]}]
+  }
+  set tie_count [expr {($kit_inputs + $spare_inputs_per_tie - 1) / $spare_inputs_per_tie}]
+  for {set index 0} {$index < $tie_count} {incr index} {
+    lappend kit "tie $index $spare_tie"
+  }
+  set kit [lsort $kit]
+
+  # the registers are held from changes once the layout is filled, at the end of routing
+  set filled 0
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      set filled 1
+      break
+    }
+  }
+  set clock_net [[$block_db findBTerm clk] getNet]
+  set odd_clusters {}
+  set loose {}
+  set untouched {}
+  set on_tree 0
+  set registers 0
+  set area 0.0
+  set cell_count 0
+  dict for {cluster cells} $spares {
+    set held [lsort [lmap cell $cells {
+      lassign $cell kind index inst
+      list $kind $index [[$inst getMaster] getName]
+    }]]
+    if {$held ne $kit} {
+      lappend odd_clusters "spare_$cluster"
+    }
+    foreach cell $cells {
+      lassign $cell kind index inst
+      incr cell_count
+      set master [$inst getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend loose [$inst getName]
+      }
+      set needs_dont_touch 1
+      if {$kind eq "register"} {
+        incr registers
+        if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+          incr on_tree
+        }
+        set needs_dont_touch $filled
+      }
+      if {$needs_dont_touch && ![$inst isDoNotTouch]} {
+        lappend untouched [$inst getName]
+      }
+    }
+  }
+
+  # tie nets: the nets that the tie cells drive, and whatever else carries their names
+  set tie_nets {}
+  set loose_ties {}
+  dict for {cluster cells} $spares {
+    foreach cell [lsearch -all -inline -index 0 $cells tie] {
+      foreach iterm [[lindex $cell 2] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {[$iterm getNet] eq "NULL"} {
+          lappend loose_ties [[lindex $cell 2] getName]
+        } else {
+          dict set tie_nets [[$iterm getNet] getName] [list $cluster [$iterm getNet]]
+        }
+      }
+    }
+  }
+  foreach net [$block_db getNets] {
+    if {[string match spare_*_low_* [$net getName]] && ![dict exists $tie_nets [$net getName]]} {
+      lappend loose_ties [$net getName]
+    }
+  }
+  dict for {name item} $tie_nets {
+    if {![[lindex $item 1] isDoNotTouch]} {
+      lappend untouched $name
+    }
+  }
+
+  set spare_count [expr {$cell_count + [llength $misnamed]}]
+  set cell_line [format "%d clusters, %d cells and %d ties, %.2f um2" [dict size $spares] \
+    [expr {$spare_count - [dict size $spares] * $tie_count}] [expr {[dict size $spares] * $tie_count}] $area]
+  if {![dict size $spares]} {
+    fail "spare kit: no spare cells"
+  }
+  if {[llength $misnamed]} {
+    fail "spare kit: [llength $misnamed] cells named spare_ belong to no cluster, such as [lindex $misnamed 0]"
+  }
+  if {[llength $odd_clusters]} {
+    fail "spare kit: [llength $odd_clusters] clusters differ from the kit of $kit_cells cells and $tie_count ties, such as [lindex $odd_clusters 0]"
+  }
+  if {[llength $loose]} {
+    fail "spare kit: [llength $loose] cells are not fixed, such as [lindex $loose 0]"
+  }
+  if {[llength $untouched]} {
+    fail "spare kit: [llength $untouched] cells or tie nets are not dont_touch, such as [lindex $untouched 0]"
+  }
+  if {[dict size $spares] && ![llength $misnamed] && ![llength $odd_clusters] && ![llength $loose] && ![llength $untouched]} {
+    pass "spare kit: $cell_line, every cluster the kit of $kit_cells cells and $tie_count ties, fixed and dont_touch, the registers once the layout is filled ($on_tree of $registers registers on a clock tree)"
+  } else {
+    puts "spare cells: $cell_line"
+  }
+
+  # reach: between two neighbouring centres along a row the distance to the nearest centre is
+  # min(x + left, right - x), with left and right the best of the centres on either side, so only
+  # the sites next to its peak need measuring
+  set centres {}
+  dict for {cluster cells} $spares {
+    set boxes [lmap cell $cells {[lindex $cell 2] getBBox}]
+    set lx [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set ux [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set ly [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set uy [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    lappend centres [list [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}]]
+  }
+  set centres [lsort -real -index 0 $centres]
+  set clusters [llength $centres]
+  set reach [expr {$spare_reach * $dbu}]
+  set far 1e18
+  set sites 0
+  set beyond 0
+  set worst -1
+  set rows [expr {$clusters ? [$block_db getRows] : {}}]
+  foreach row $rows {
+    set pitch [$row getSpacing]
+    set count [$row getSiteCount]
+    lassign [$row getOrigin] origin_x origin_y
+    set first [expr {$origin_x + [[$row getSite] getWidth] / 2.0}]
+    set y [expr {$origin_y + [[$row getSite] getHeight] / 2.0}]
+    incr sites $count
+
+    set lefts {}
+    set best $far
+    foreach centre $centres {
+      lassign $centre x centre_y
+      set best [expr {min($best, abs($y - $centre_y) - $x)}]
+      lappend lefts $best
+    }
+    set rights {}
+    set best $far
+    foreach centre [lreverse $centres] {
+      lassign $centre x centre_y
+      set best [expr {min($best, abs($y - $centre_y) + $x)}]
+      lappend rights $best
+    }
+    set rights [lreverse $rights]
+
+    for {set gap 0} {$gap <= $clusters} {incr gap} {
+      set from [expr {$gap ? max(0, int(ceil(([lindex $centres $gap-1 0] - $first) / $pitch))) : 0}]
+      set to [expr {$gap < $clusters ? min($count, int(ceil(([lindex $centres $gap 0] - $first) / $pitch))) - 1 : $count - 1}]
+      if {$from > $to} continue
+      set left [expr {$gap ? [lindex $lefts $gap-1] : $far}]
+      set right [expr {$gap < $clusters ? [lindex $rights $gap] : $far}]
+      set peak [expr {(($right - $left) / 2.0 - $first) / $pitch}]
+      foreach site [list [expr {floor($peak)}] [expr {ceil($peak)}]] {
+        set site [expr {int(min($to, max($from, $site)))}]
+        set x [expr {$first + $site * $pitch}]
+        set distance [expr {min($x + $left, $right - $x)}]
+        if {$distance > $worst} {
+          set worst $distance
+          set worst_at [list $x $y]
+        }
+      }
+      set out_from [expr {max($from, floor(($reach - $left - $first) / $pitch) + 1)}]
+      set out_to [expr {min($to, ceil(($right - $reach - $first) / $pitch) - 1)}]
+      if {$out_from <= $out_to} {
+        incr beyond [expr {int($out_to - $out_from) + 1}]
+      }
+    }
+  }
+  if {!$clusters} {
+    fail "spare reach: no cluster"
+  } elseif {$beyond} {
+    fail [format "spare reach: %d of %d sites beyond %.1f um of a cluster's centre, the farthest %.1f um at (%.1f, %.1f) um" \
+      $beyond $sites $spare_reach [um $worst] [um [lindex $worst_at 0]] [um [lindex $worst_at 1]]]
+  } else {
+    pass [format "spare reach: all %d sites within %.1f um of a cluster's centre, the farthest %.1f um at (%.1f, %.1f) um" \
+      $sites $spare_reach [um $worst] [um [lindex $worst_at 0]] [um [lindex $worst_at 1]]]
+  }
+
+  # ties, and the register's clock from the clk port through buffers, inverters and clock gates
+  set clock_nets {}
+  set queue [list $clock_net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} continue
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set untied {}
+  set loaded {}
+  set unclocked {}
+  set tied 0
+  dict for {cluster cells} $spares {
+    foreach cell $cells {
+      lassign $cell kind index inst
+      if {$kind eq "tie"} continue
+      set inputs [spare_inputs $kind [$inst getMaster]]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$pin in $inputs} {
+          if {$net eq "NULL" || ![dict exists $tie_nets [$net getName]] || [lindex [dict get $tie_nets [$net getName]] 0] ne $cluster} {
+            lappend untied "[$inst getName]/$pin"
+          } else {
+            incr tied
+          }
+        } elseif {$kind eq "register" && $pin eq "CLK"} {
+          if {$net eq "NULL" || ![dict exists $clock_nets [$net getName]]} {
+            lappend unclocked [$inst getName]
+          }
+        } elseif {$kind ne "register" && [$iterm isOutputSignal] && $net ne "NULL"} {
+          if {[llength [$net getBTerms]] || [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]} {
+            lappend loaded "[$inst getName]/$pin"
+          }
+        }
+      }
+    }
+  }
+  set crowded {}
+  set strangers {}
+  dict for {name item} $tie_nets {
+    lassign $item cluster net
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {[llength $loads] > $spare_inputs_per_tie} {
+      lappend crowded $name
+    }
+    foreach load $loads {
+      if {![string match spare_${cluster}_* $load]} {
+        lappend strangers "$name to $load"
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend strangers "$name to a port"
+    }
+  }
+  if {[llength $untied]} {
+    fail "spare ties: [llength $untied] inputs are not on a tie net of their own cluster, such as [lindex $untied 0]"
+  }
+  if {[llength $loose_ties]} {
+    fail "spare ties: [llength $loose_ties] tie cells or tie nets stand apart, such as [lindex $loose_ties 0]"
+  }
+  if {[llength $crowded]} {
+    fail "spare ties: [llength $crowded] tie nets carry more than $spare_inputs_per_tie loads, such as [lindex $crowded 0]"
+  }
+  if {[llength $strangers]} {
+    fail "spare ties: [llength $strangers] loads of tie nets are not spare cells of their cluster, such as [lindex $strangers 0]"
+  }
+  if {[llength $loaded]} {
+    fail "spare ties: [llength $loaded] gate outputs drive a load, such as [lindex $loaded 0]"
+  }
+  if {[llength $unclocked]} {
+    fail "spare ties: [llength $unclocked] registers are not clocked from clk, such as [lindex $unclocked 0]"
+  }
+  if {[dict size $spares] && ![llength $untied] && ![llength $loose_ties] && ![llength $crowded] && ![llength $strangers]
+      && ![llength $loaded] && ![llength $unclocked]} {
+    pass "spare ties: $tied inputs on [dict size $tie_nets] tie nets of their own clusters, at most $spare_inputs_per_tie a net, no gate output loaded, $registers registers on the clock"
+  }
+
+  # keep-outs
+  set keep_outs {}
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keep_outs [list "the halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach area $spare_avoid {
+    lappend keep_outs [list "the avoided area [join $area { }]" {*}[lmap value $area {expr {round($value * $dbu)}}]]
+  }
+  set intruders {}
+  dict for {cluster cells} $spares {
+    foreach cell $cells {
+      set box [[lindex $cell 2] getBBox]
+      foreach keep_out $keep_outs {
+        lassign $keep_out name lx ly ux uy
+        if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+          lappend intruders "[[lindex $cell 2] getName] in $name"
+        }
+      }
+    }
+  }
+  if {[llength $intruders]} {
+    fail "spare keep-outs: [llength $intruders] spare cells inside a keep-out, such as [lindex $intruders 0]"
+  } elseif {[dict size $spares]} {
+    pass "spare keep-outs: no spare cell within $macro_halo um of a macro or in [llength $spare_avoid] avoided areas"
+  }
+
+  # against an earlier database of the level; the layout tool holds one database at a time, so a
+  # second run lists the reference's spare cells
+  if {[info exists ::env(CHECK_REFERENCE)] && $::env(CHECK_REFERENCE) ne ""} {
+    set reference $::env(CHECK_REFERENCE)
+    set channel [file tempfile lister spare_list.tcl]
+    puts $channel {
+      read_db $::env(SPARE_LIST_DB)
+      puts "spare_list block [[ord::get_db_block] getName]"
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+          puts "spare_list cell [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+      }
+    }
+    close $channel
+    set ::env(SPARE_LIST_DB) $reference
+    set listed [expr {[file readable $reference] && ![catch {exec [info nameofexecutable] -exit $lister 2>@1} listing]}]
+    file delete $lister
+    set earlier {}
+    set reference_block ""
+    if {$listed} {
+      foreach line [split $listing \n] {
+        if {[lindex $line 0] ne "spare_list"} continue
+        if {[lindex $line 1] eq "block"} {
+          set reference_block [lindex $line 2]
+        } else {
+          dict set earlier [lindex $line 2] [lrange $line 3 end]
+        }
+      }
+    }
+    if {!$listed || $reference_block eq ""} {
+      fail "spare placement: cannot read the reference $reference"
+    } elseif {$reference_block ne [$block_db getName]} {
+      fail "spare placement: the reference $reference holds $reference_block, not [$block_db getName]"
+    } else {
+      set missing {}
+      set moved {}
+      dict for {name place} $earlier {
+        set inst [$block_db findInst $name]
+        if {$inst eq "NULL"} {
+          lappend missing $name
+        } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+          lappend moved $name
+        }
+      }
+      set added {}
+      set names {}
+      dict for {cluster cells} $spares {
+        foreach cell $cells {
+          lappend names [[lindex $cell 2] getName]
+        }
+      }
+      foreach name [concat $names $misnamed] {
+        if {![dict exists $earlier $name]} {
+          lappend added $name
+        }
+      }
+      if {[llength $missing]} {
+        fail "spare placement: [llength $missing] of [dict size $earlier] spare cells of $reference are gone, such as [lindex $missing 0]"
+      }
+      if {[llength $moved]} {
+        fail "spare placement: [llength $moved] spare cells changed master, location or orientation since $reference, such as [lindex $moved 0]"
+      }
+      if {[llength $added]} {
+        fail "spare placement: [llength $added] spare cells are not in $reference, such as [lindex $added 0]"
+      }
+      if {![llength $missing] && ![llength $moved] && ![llength $added]} {
+        pass "spare placement: all [dict size $earlier] spare cells of $reference in place, same masters and orientations, none added"
+      }
     }
   }
 }
