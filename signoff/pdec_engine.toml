@@ -6,19 +6,6 @@ synth = "build/pdec_engine/1_synth.v"
 def = "build/pdec_engine/6_final.def"
 gds = "build/pdec_engine/6_final.gds"
 
-# release 1.1 is an ECO on release 1.0's routed engine: the cells that the edit list removes are the only
-# start cells that go
-[frozen]
-start = "build/release_1_0/src/build/pdec_engine/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "_083106_", "_083107_", "_083108_", "_083109_", "_083110_", "_083111_", "_083112_", "_083130_",
-  "_083131_", "_083132_", "_083133_", "_083134_", "_083143_", "_083144_", "_092427_", "_092428_",
-  "_092429_", "_092430_", "_092431_", "_092432_", "_092532_", "_092533_", "_092534_", "_092535_",
-  "_092575_", "_092621_",
-]
-reason = "the metric of a candidate that fails the CRC changes in release 1.1, and the edit list removes the gates of the cones that the new ones replace"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/pdec_engine_func.sdc"]

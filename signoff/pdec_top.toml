@@ -4,17 +4,9 @@ include = ["signoff/pdec_top.limits.toml", "signoff/pdec_top.sources.toml"]
 design = "designs/pdec_top.json"
 
 [files]
-synth = "build/release_1_0/src/build/pdec_top/1_synth.v"
+synth = "build/pdec_top/1_synth.v"
 def = "build/pdec_top/6_final.def"
 gds = "build/pdec_top/6_final.gds"
-
-# release 1.1 keeps release 1.0's top layout, and its GDS takes the changed engine's. The sign-off
-# refuses a start layout that is the final one itself, so the start is release 1.0's netlist, and the
-# flow checks that the layout is release 1.0's own
-[frozen]
-start = "build/release_1_0/src/build/pdec_top/6_final.v"
-keep = ["ports", "netlist", "clock_tree"]
-reason = "only the engine changes in release 1.1; the top's RTL, netlist and layout are release 1.0's"
 
 [[mode]]
 name = "func"
