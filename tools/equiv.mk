@@ -1,5 +1,5 @@
 EQUIV_BLOCK ?= pdec_engine
-# the final netlist, which in release 1.1 is the ECO of release 1.0's routed engine
+# the engine's final netlist, spare cells and all
 EQUIV_NETLIST ?= build/$(EQUIV_BLOCK)/6_final.v
 
 .PHONY: check-equiv
