@@ -48,7 +48,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup
+  repair_timing -setup -setup_margin $routed_setup_margin
   repair_hold {repair_timing -hold -hold_margin}
   detailed_placement
   check_placement

@@ -75,7 +75,9 @@ set hold_margin 25
 # the input ports keep release 1.1's margin, since their hold buffers cost the scan-input budgets'
 # setup, the engine's thinnest
 set port_hold_margin 15
-set routed_setup_margin 5
+# repair on routed wires aims 25 ps over the limit: at 5 ps a lane path came out at +6 ps at sign-off,
+# under release 1.1's +15.2 ps
+set routed_setup_margin 25
 
 # routing: a fifth of the tracks below M6 stay with the detailed router, which is enough at the
 # banks' and the partial-sum memory's pins; M6 keeps most of its tracks in global routing, because
