@@ -76,9 +76,9 @@ set cap_margin 10
 # hold repair leaves many scan hops at its margin, which sign-off reads about a picosecond lower;
 # release 1.1's margin of 10 ps left the hops at +9.2 ps at FF
 set hold_margin 20
-# the input ports' hold at FF reads up to 12 ps worse at sign-off than here, bit by bit (release
-# 1.2's layouts), and their setup at SS had 87 ps to spare at a margin of 20 ps
-set port_hold_margin 30
+# the input ports' hold at FF reads up to 12 ps worse at sign-off than here, bit by bit; at 30 ps they
+# came out at +34 ps and left an ingress path +46.5 ps of setup at SS (release 1.2's layouts)
+set port_hold_margin 25
 # the sign-off timer reads the scan and port paths at the merger up to 17 ps slower than the
 # router's extraction, and release 1.1 signed off with +46.9 ps, which no later layout may undercut
 set routed_setup_margin 60
