@@ -108,3 +108,48 @@ Second review
      - serious
      - The synchroniser samples both the assertion and the release of ``rst_n``. The design has no asynchronous reset, and both handshake outputs are flip-flops reset synchronously on the same edge as every other flip-flop. The added cycles are in the reset figures of the interface chapter.
      - bench run reset_mid (handshake outputs checked against the reset figures); crossing check of ``rst_n`` in sign-off
+
+Spare cells
+-----------
+
+Release 1.2's section on spare cells (plan, floorplan chapter) was read against the requirements and the rest of the plan by a reading with no part in the section. It worked a fix at the far corner of the engine's lane array, a fix in a spine slice beside the keep-out and a fix that needs a register through it, and measured each on the layouts of the section's first version. Every finding was checked, and the section and the layouts were changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Six of the kit's gates were of drive 1 (AO32x1, AO332x1, OA332x1, AO21x1, NAND2x1, NOR2x1), with 4.9 to 5.8 kOhm at SS, while the reach was derived for 2.6 kOhm. An AO32x1 at the lane array's east corner, (175.9, 73.6) um, 27.5 um from its cluster, costs 60 ps against the 40 ps allowed.
+     - serious
+     - Every gate of the kit is of drive 2, one site wider each, and the reach is derived for the weakest of them (AO332x2, 3.05 kOhm, 42 ps at 30 um).
+     - floorplan check, line "spare kit" (each cluster holds exactly the kit of the level's settings), on every layout of CI and ``make checks``
+   * - P2
+     - The reach covers the nearest cluster alone. A fix that needs two registers, or two of any cell that the kit holds once, finds the second one up to 50 um away in the engine and 51 um at the top. Release 1.1's change, replayed on the spares, would take AO332 cells up to 73 um away.
+     - serious
+     - The plan states the limit with these distances, and that a change of release 1.1's size remains an ECO with new cells.
+     - not covered by a test; the distances are the reading's measurement on the first layouts
+   * - P3
+     - At the top a spare register hangs on the tap of the nearest engine clock pin, a spine slice's registers on their engine's tap. At the spine's west end 28 of 76 registers of slice 0 have their nearest spare register on tap 3, whose clock comes 43 to 61 ps earlier, so a fix with it can miss setup or hold.
+     - serious
+     - The plan says which spare register a fix in slice k takes: one whose clock net descends from ``clk_tap_k``.
+     - not covered by a test
+   * - P4
+     - The section's table of counts and areas held no figures, its cost figures were promised but given nowhere, the avoided region's area was misstated and the top's cell count was 9,000 against 10,897.
+     - minor
+     - The table takes the figures of the release run's floorplan check, the record gives leakage and power of the spare cells from the release run's power analysis, and the numbers are corrected.
+     - ``make checks``, check spare_cells (counts, area and farthest site of each level); the release record
+   * - P5
+     - The lattice points moved up to 21 um, not 5 um as the section said, and at the top a lattice row inside the lower engines was pulled onto the spine beside another, so that 15 of 104 clusters were not needed for the reach.
+     - minor
+     - The section states the moves as they are, and the placement script drops a lattice cluster that moved more than 5 um wherever every site stays within reach without it.
+     - floorplan check, line "spare reach" (every site within 30 um), and the placement log's count of dropped clusters
+   * - P6
+     - The congestion rule kept clusters out of the engine's crossbar only. At the top one cluster stood 7.7 um from the gcell that read 411% in the top's first global route.
+     - minor
+     - The top's clusters keep out of (722, 229) to (742, 249) um.
+     - floorplan check, line "spare keep-outs"

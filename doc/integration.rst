@@ -257,6 +257,11 @@ capture        0               0 or 1           943 ps      functional mode, ``s
 
 ``scan_en`` selects every flip-flop's scan input and enables every clock gate through a buffer tree, and is never registered. ``test_mode`` changes only the reset. With ``test_mode`` at 1 the synchroniser and every stage of the reset pipeline, the engines' stages included, are bypassed, so that ``rst_n`` acts on the next edge and scan patterns control the reset. That path from ``rst_n`` to the registers is timed at 943 ps only with ``test_mode`` at 0, so ``rst_n`` must not change in a cycle that is captured at speed with ``test_mode`` at 1.
 
+Spare cells
+-----------
+
+Both levels hold spare cells in the base layers for fixes in metal alone (plan, floorplan chapter, spare cells): 42 clusters in each engine and 89 at the top, every standard-cell site within 30 um of one. A cluster holds one scan flip-flop, two AO22, three inverters, a BUFx4, NAND2, NOR2, AND2, AO21, OA21, two AO32, an AO332 and an OA332, all LVT and of drive 2, and four TIELO cells. The cells are named ``spare_NN_KIND_INDEX`` and found by ``get_cells spare_*``. Their inputs are tied low and their outputs open. The flip-flop is on the clock tree and in a scan chain, with its data input tied. Every spare cell is placed fixed and dont_touch, so a fix lifts dont_touch on the cells that it rewires, as the flow's ECO stage does (``make eco``). At the top a spine slice's fix takes a spare flip-flop whose clock descends from its engine's tap.
+
 Hand-off files
 --------------
 

@@ -294,6 +294,56 @@ Top
 
 The lower row starts 62 um from the west edge, east of the 60 x 60 um keep-out, and holds three engines with two 10 um channels: 62 + 3 x 238.0 + 2 x 10 + margins gives a die 797.5 um wide. The 2:1 outline makes it 398.5 um high, so the spine between the rows is 396.4 - 2 x 159.3 = 77.8 um high. Both outlines are frozen at these figures, engine 238.032 x 159.300 um and top 797.472 x 398.520 um, and the floorplan scripts only print the utilization that the netlist would give at them. Engines 0 to 2 form the upper row from the west edge, placed R0, and engines 3 to 5 the lower row, placed MX, so that every engine's ports face the spine. Ingress, dispatch and reset are kept to the region above the keep-out, and the merger to the region east of the upper row, by placement regions. The ingress pins and ``clk`` are on the west edge above the keep-out, the egress pins on the east edge. ``scan_in`` stands on the west edge at the spine's west end, next to engine 0 and its chains' handoff registers, and ``scan_out`` on the east edge, next to engine 5.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in the base layers, so that a fix after tape-out can be made in the metal and via layers alone. They stand in clusters of one kit, placed before global placement, so that the placer, the clock tree, the repairs and the router all see them.
+
+The kit follows the fixes that the block can expect. Release 1.1's edit list is the one measured fix: 35 cells, of which 10 AO32, 8 AO332, 5 inverters, 4 OA332, 2 AO22, 2 AO21 and one each of AOI211, AO211, AND3 and AND2. A fix that adds a register, a multiplexer in front of a register, an inverted or gated enable, or a buffer for a long new wire finds what it needs in one cluster:
+
+==========  ====================  =====  ==========================================================
+Kind        Cell                  Count  Use
+==========  ====================  =====  ==========================================================
+register    SDFHx2_ASAP7_75t_L    1      a register, on the clock tree and a scan chain
+mux         AO22x2_ASAP7_75t_L    2      a multiplexer in front of a register, with an inverter
+inverter    INVx2_ASAP7_75t_L     3      inverted enables and selects
+buffer      BUFx4_ASAP7_75t_L     1      a long new wire
+nand        NAND2x2_ASAP7_75t_L   1      gated enables
+nor         NOR2x2_ASAP7_75t_L    1      gated enables
+and         AND2x2_ASAP7_75t_L    1      gated enables
+andor       AO21x2_ASAP7_75t_L    1      an enable with a priority term
+orand       OA21x2_ASAP7_75t_L    1      an enable with a priority term
+andor32     AO32x2_ASAP7_75t_L    2      the measured fix's most common gate
+andor332    AO332x2_ASAP7_75t_L   1      the measured fix's second gate
+orand332    OA332x2_ASAP7_75t_L   1      its dual
+tie         TIELOx1_ASAP7_75t_L   4      one for every 16 inputs, 51 in the kit
+==========  ====================  =====  ==========================================================
+
+Every spare is LVT, the faster of the two thresholds that the design uses, and every gate is of drive 2 (the buffer of drive 4), because a fix most often lands on a path with little slack, and a later change of size or threshold would touch the base layers.
+
+A fix reaches a cluster and comes back, so the wire that it can afford sets the distance. At SS the kit's gates drive with 2.6 to 3.05 kOhm (the slope of delay over load at 20 ps input slew, from AO22x2 to AO332x2), and the flow's signal wire has 32 Ohm and 0.173 fF per um. A detour of L um driven with R kOhm then costs about R x 0.173 L + 0.5 x 0.032 x 0.173 L^2 ps (Elmore). Allowing it one gate delay, 40 ps, gives L = 58 to 64 um there and back. Every standard-cell site of a level therefore lies within 30 um of a cluster's centre, counted as Manhattan distance, where the weakest gate's detour costs 42 ps. The clusters stand on a lattice whose rows are 25 um apart, with points every 50 um along a row and every other row shifted by 25 um, so that each site is within 25 um of a point. Each point moves to the nearest place where a cluster fits, up to one pitch away. Sites that the moved lattice leaves beyond reach get a cluster of their own, at the nearest place to the first such site, and a lattice cluster that moved more than 5 um is then dropped wherever every site stays within reach without it. A cluster takes three rows and 4 um of width. Its inputs go to its own tie cells, at most 16 to one, and its outputs are left open.
+
+The reach covers the nearest cluster only. A fix that needs two of a kind that the kit holds once, a second register for example, takes them from the next cluster, which is up to 50 um away in the engine and 51 um at the top. Release 1.1's change, 35 cells that include 8 AO332 and 10 AO32 within 60 x 15 um, would draw on clusters up to 73 um away, so a change of that size remains an ECO with new cells in the base layers.
+
+Clusters stand only on rows, so they keep out of the memories' halos, whose rows are cut. At the top, the channels between engines carry no rows in release 1.2 (rows narrower than 12 um are dropped), so no cluster and no site stands there. In the engine, the clusters keep out of the crossbar's densest region, (110, 105) to (125, 125) um, the gap between ``u_bank_3`` and ``u_bank_4`` and the band below it. There the cells between the banks' read outputs and the lanes' operand registers stand densest, and the band below the banks reads the highest routing congestion (engine congestion picture, doc/images/engine_congestion.png). At the top, they keep out of (722, 229) to (742, 249) um, where the spine meets the column east of engine 2 and the top's first global route read 411% of capacity. Clusters may stand in the bank pairs' channels, whose soft blockage keeps logic out, because the sites there are otherwise beyond reach and a cluster adds no wire but its ties. A cluster inside a placement region of the top joins that region, and none may straddle a region's edge.
+
+The spare register hangs on the clock tree in the base layers, so that a fix that takes it into use changes no clock net. At the top it hangs on the tap of the nearest engine clock pin, like every register outside the spine slices, while a slice's registers hang on their own engine's tap, and at the spine's west end the taps of engines 0 and 3 differ by 43 to 61 ps. A fix in slice k therefore takes a spare register whose clock net descends from ``clk_tap_k`` (the tree's net names carry the tap). It is in a scan chain, with its scan input from the chain and its scan enable from the scan-enable tree, so that a register taken into use is scanned like every other and the fix rewires no chain. Its data input is tied low.
+
+The cells are named ``spare_NN_KIND_INDEX``, NN being the cluster's number, the tie cells ``spare_NN_tie_K`` and their nets ``spare_NN_low_K``, so that a fix finds them by query (``get_cells spare_*``). They are placed FIRM. The gates, the tie cells and the tie nets are dont_touch from placement on. The registers become dont_touch in the final routing stage, because the tree builder stops at a sink that may not be touched (ODB-0370), and because the repairs must still be able to buffer their clock, scan-enable and chain nets: with the registers dont_touch from the tree on, twelve of the top's spare registers in the end columns kept clock pins at 141 ps of slew at TT against the limit of 60 ps. The floorplan check holds the kit, the reach, the ties, the keep-outs and that no spare cell moved or changed size after placement.
+
+The figures come from the floorplan check of release 1.2's layouts (``make checks``, check spare_cells):
+
+======================  ==================  ===================
+Figure                  Engine              Top
+======================  ==================  ===================
+clusters                42                  89
+cells (kit and ties)    840 (672 and 168)   1,780 (1,424 and 356)
+cell area               97.4 um2            206.3 um2
+share of the core       0.26%               0.065%
+======================  ==================  ===================
+
+The engine's clusters add 0.26% to its utilization, which stays in the band of 53 +/- 3% at placement, and the outline does not change. At the top the count is set by reach, not by logic: its rows are a spine of 795 x 73 um and two end columns that hold about 10,900 placed cells other than spares and taps, so its 1,780 spare cells are a larger share of its cells than the usual 1 to 2%, while their area is a small share of its rows. Leakage and clock power of the spare cells are given with the release record's power figures.
+
 Clock, reset and scan
 ---------------------
 
