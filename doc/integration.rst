@@ -240,12 +240,11 @@ Every flip-flop of the block is a scan flip-flop, and the memories are in no cha
 ==========  ======================  ======================  ==========
 Chains      Top flip-flops          Each engine's chain     Length
 ==========  ======================  ======================  ==========
-0           561                     1,296                   8,337
-1 to 6      562                     1,296                   8,338
-7           562                     1,295                   8,332
+0           573                     1,302                   8,385
+1 to 7      573                     1,301                   8,379
 ==========  ======================  ======================  ==========
 
-The top has 4,495 scan flip-flops (top scan handoff) and each engine 10,367, split as evenly as the eight chains allow (trial synthesis and placement), 66,697 in all. One full load takes 8,338 shift cycles, 83.4 us at the 100 MHz shift clock.
+The top has 4,584 scan flip-flops and each engine 10,409, the spare flip-flops (89 and 42) included, split as evenly as the eight chains allow (release 1.2's layouts), 67,038 in all. One full load takes 8,385 shift cycles, 83.9 us at the 100 MHz shift clock.
 
 =============  ==============  ===============  ==========  ================================================
 Operation      ``scan_en``     ``test_mode``    Clock       Timed as

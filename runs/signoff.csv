@@ -1,28 +1,28 @@
 name,figure,value
 pdec_engine,bench_engine_cycles_per_candidate,1914
-pdec_engine,cell_area_um2,11657.5
+pdec_engine,cell_area_um2,12295.9
 pdec_engine,core_area_um2,37064.9
 pdec_engine,die_area_um2,37918.5
 pdec_engine,excepted_endpoints,0
 pdec_engine,exceptions,4
-pdec_engine,hold_slack_ns,0.016194
+pdec_engine,hold_slack_ns,0.016996
 pdec_engine,period_ns,0.943
 pdec_engine,power_mw,83.0394
-pdec_engine,setup_slack_ns,0.01699
+pdec_engine,setup_slack_ns,0.03789
 pdec_engine,synth_cells,69685
 pdec_engine,timed_endpoints,44092
 pdec_engine,wire_length_um,668416
 pdec_top,bench_engine_cycles_per_candidate,1914
-pdec_top,cell_area_um2,3198.47
-pdec_top,core_area_um2,315230
+pdec_top,cell_area_um2,3890.15
+pdec_top,core_area_um2,268203
 pdec_top,die_area_um2,317809
 pdec_top,excepted_endpoints,4
 pdec_top,exceptions,6
-pdec_top,hold_slack_ns,0.00918
+pdec_top,hold_slack_ns,0.022612
 pdec_top,max_delays_ns,0.943
 pdec_top,period_ns,0.943
-pdec_top,power_mw,500.581
-pdec_top,setup_slack_ns,0.046915
-pdec_top,synth_cells,8327
-pdec_top,timed_endpoints,19223
-pdec_top,wire_length_um,369291
+pdec_top,power_mw,502.771
+pdec_top,setup_slack_ns,0.047816
+pdec_top,synth_cells,8292
+pdec_top,timed_endpoints,19401
+pdec_top,wire_length_um,381959
