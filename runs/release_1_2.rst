@@ -80,7 +80,7 @@ Sign-off runs
 
   - ``SIGNOFF PASS pdec_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
   - ``checks: 9 passed, 0 failed`` (the own checks, ``spare_cells`` among them)
-  - the top's release sign-off was running when this record was written.
+  - ``SIGNOFF FAIL pdec_top (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, antenna, rebuilt, faults``
 
   ``lock`` is not applicable in the clone, which has no copy of the locked limits beside it. In the project's home at HEAD, ``signoff run ... --only lock`` passed for both levels (2 of 2 items each).
 
@@ -101,21 +101,22 @@ u_engine_4  +38.2              +49.8              +64.9              +105.8
 u_engine_5  +16.9              +28.6              +82.3              +77.4
 ==========  =================  =================  =================  =================
 
-The budget slack of an instance is the least over both modes, corners, port groups and both edges, the path slack the least setup or hold slack of the functional mode. Five instances gained. The miss is one path: from ``u_engine_3``'s result pins to spine slice 3's result register, the top uses 642.4 ps of the 645 ps that the engine constraint set leaves outside the engine at SS (func, result_output, late), and the same path is the top's worst setup in its own sign-off (+47.8 ps in run t13). Its early budget slack, +26.5 ps, is the least of any instance, on the candidate inputs at FF. The top's placement of slice 3's result registers and the tree's arrival there were not changed for it in this release.
+The budget slack of an instance is the least over both modes, corners, port groups and both edges, the path slack the least setup or hold slack of the functional mode. Five instances gained. The miss is one path: from ``u_engine_3``'s result pins to spine slice 3's result register, the top uses 642.4 ps of the 645 ps that the engine constraint set leaves outside the engine at SS (func, result_output, late), and the same path is the top's worst setup in its own sign-off (+47.8 ps in run t13). Its early budget slack, +26.5 ps, is the least of any instance, on the candidate inputs at FF. In the top's timing run t13 the path runs from the pin through an AND2 and two slew buffers over about 27 and 21 fF of wire, then through a string of ten buffers of one load each, 17 to 20 ps apiece (1.570 to 1.742 ns of its arrival, 172 ps). Their names (``rebuffer*``, ``load_slew*``) are those of the setup and slew repairs, not of the hold repair (``hold*``). Release 1.2 raised the top's routed setup margin from 20 to 60 ps, and a repair that rebuffers toward that margin and then keeps its string of buffers is the likeliest cause; it was not shown, and no change for it was made or tried.
 
 Hand-off
 --------
 
-The hand-off and its fresh-session comparison wait for the top's release sign-off.
+Not made: the top did not pass its release sign-off, so release 1.2 has no hand-off.
 
 Against release 1.1
 -------------------
 
-The table against release 1.1 waits for the top's release sign-off.
+Release 1.2 is not released, so the figures stand in the sections above: engine setup +37.9 ps at SS (1.1: +15.2), hold +17.0 ps at FF (+16.2), port skew 10.2 ps (7.8), power 83.28 mW (83.04), IR drop 0.442% VDD (0.442%), 92,019 cells placed (84,438), DRC 0 with 88,799 stock markers, mutants 27 of 30 and 19 of 20, coverage 100% and 97.0%; top setup +47.8 ps at SS (+46.9), hold +22.6 ps at FF (+9.2), port skew 19.6 ps (46.5), from its timing run t13 on the release's layout, which the failed release sign-off read again.
 
 What failed or went unchecked
 -----------------------------
 
+- The top failed ``gatesim`` in its release sign-off: 13 of 24 items passed. The final netlist, started from the random register values of seed 3, stops at time 4,000 on engine 2's assertion ``credits_bounded`` (rtl/eng_result.sv, line 93) in every one of its 11 tests. The synthesized netlist and the other starts pass. The cause was not analysed. The spare registers change the set of registers that a random start fills, and the layout's netlist differs from release 1.1's, so either could be at work. Release 1.2 is therefore not released, and release 1.1 stays current.
 - The first release run failed ``record`` on the engine, and was stopped before the top (above).
 - The top's margins came out of thirteen layouts that differ in the engine's timing views, and moved by up to 22 ps between them (setup) and 41.8 to 11.7 ps (port skew). No rule in the flow holds them; the port skew is not fixed at its cause.
 - The input ports' hold margins are set from the measured offset between the layout tool's timing and the sign-off's, which varies bit by bit by up to 12 ps.
