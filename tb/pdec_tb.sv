@@ -823,10 +823,17 @@ module pdec_tb;
     $finish;
   endtask
 
+  // the design's assertions are checked from the end of the first reset on. From a random start a
+  // reset stage can hold its asserted value while the stages before it do not, so a unit sees a
+  // short reset of its own before the pin's reset reaches it; that arms its assertions while its
+  // neighbours are still unreset (engine 2's result credits from the final top netlist's random
+  // start seed 3). By the end of the first reset the pin's reset has passed every stage.
   initial begin
+    $assertoff;
     setup();
     load_vectors();
     apply_reset();
+    $asserton;
     send_beats();
     if (resend_burst)
       resend();
