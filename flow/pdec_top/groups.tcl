@@ -1,7 +1,8 @@
 # synthesis names only the registers after their module, so a region's prefixes catch its flip-flops
-# alone; its logic joins the region that holds most of a cell's neighbours, and a buffer or inverter
-# the region that holds all its loads, until no cell changes, so that a repeater on its way to
-# another region joins none
+# alone; its logic joins the region that holds most of a cell's neighbours, until no cell changes, and
+# a buffer or inverter the region that holds all its loads when none of them is a repeater, so that
+# only the last repeater of a string joins: a string that joined whole, loads first, was drawn into
+# its loads' region and piled at its edge, 480 um from its driver (spine slice 3's result register)
 # a buffer of the clock tree above its leaves stays where the tree builder put it: drawn into a region,
 # such a buffer moves to the region's edge, 400 um from its driver in one case; leaves, whose loads are
 # registers alone, join their registers' region like other repeaters
@@ -40,6 +41,10 @@ proc join_groups {} {
         foreach other $others {
           set neighbour [$other getInst]
           if {$neighbour eq $inst} continue
+          if {$repeater && [regexp {^(BUF|INV|HB)} [[$neighbour getMaster] getName]]} {
+            set votes {}
+            break
+          }
           incr neighbours
           set group [$neighbour getGroup]
           if {$group ne "NULL"} {
