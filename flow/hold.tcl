@@ -4,8 +4,19 @@
 # (ports 0), since placement estimates read their hold 10 to 15 ps worse than routed wires and the
 # buffers stay; the false path holds for the repair alone, and is set in every mode, because a
 # constraint command reaches only the mode that is current
+# a level may name output ports that the repair leaves alone (unrepaired_hold_outputs), whose hold
+# sign-off still judges
 proc repair_hold {repair {ports 1}} {
   global hold_margin port_hold_margin modes
+  set outputs [expr {[info exists ::unrepaired_hold_outputs] ? [get_ports $::unrepaired_hold_outputs] : {}}]
+  if {[llength $outputs]} {
+    set current [sta::cmd_mode_name]
+    foreach mode $modes {
+      set_mode $mode
+      set_false_path -hold -to $outputs
+    }
+    set_mode $current
+  }
   if {$ports} {
     {*}$repair $port_hold_margin
   }
@@ -17,5 +28,8 @@ proc repair_hold {repair {ports 1}} {
   foreach mode $modes {
     set_mode $mode
     unset_path_exceptions -hold -from [all_inputs -no_clocks]
+    if {[llength $outputs]} {
+      unset_path_exceptions -hold -to $outputs
+    }
   }
 }

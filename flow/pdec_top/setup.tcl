@@ -79,6 +79,10 @@ set hold_margin 20
 # the input ports' hold at FF reads up to 12 ps worse at sign-off than here, bit by bit; at 30 ps they
 # came out at +34 ps and left an ingress path +46.5 ps of setup at SS (release 1.2's layouts)
 set port_hold_margin 25
+# the scan outputs come straight from engine 5's chain ends, whose clock-to-output at FF leaves them
+# about +47 ps of hold at the ports after global routing; the repair padded them by 40 to 55 ps more
+# all the same, which cost engine 5's scan output 50 ps of its budget in flat timing
+set unrepaired_hold_outputs {scan_out[*]}
 # the sign-off timer reads the scan and port paths at the merger up to 17 ps slower than the
 # router's extraction, and release 1.1 signed off with +46.9 ps, which no later layout may undercut
 set routed_setup_margin 60
