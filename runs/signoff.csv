@@ -13,16 +13,16 @@ pdec_engine,synth_cells,69685
 pdec_engine,timed_endpoints,44092
 pdec_engine,wire_length_um,668416
 pdec_top,bench_engine_cycles_per_candidate,1914
-pdec_top,cell_area_um2,3890.15
+pdec_top,cell_area_um2,3795.45
 pdec_top,core_area_um2,268203
 pdec_top,die_area_um2,317809
 pdec_top,excepted_endpoints,4
 pdec_top,exceptions,6
-pdec_top,hold_slack_ns,0.022612
+pdec_top,hold_slack_ns,0.023343
 pdec_top,max_delays_ns,0.943
 pdec_top,period_ns,0.943
-pdec_top,power_mw,502.771
-pdec_top,setup_slack_ns,0.047816
+pdec_top,power_mw,502.629
+pdec_top,setup_slack_ns,0.050619
 pdec_top,synth_cells,8292
 pdec_top,timed_endpoints,19401
-pdec_top,wire_length_um,381959
+pdec_top,wire_length_um,380757
