@@ -292,7 +292,7 @@ Inside the engine (R0, ports on the south edge) the eight banks form a row along
 Top
 ~~~
 
-The lower row starts 62 um from the west edge, east of the 60 x 60 um keep-out, and holds three engines with two 10 um channels: 62 + 3 x 238.0 + 2 x 10 + margins gives a die 797.5 um wide. The 2:1 outline makes it 398.5 um high, so the spine between the rows is 396.4 - 2 x 159.3 = 77.8 um high. Both outlines are frozen at these figures, engine 238.032 x 159.300 um and top 797.472 x 398.520 um, and the floorplan scripts only print the utilization that the netlist would give at them. Engines 0 to 2 form the upper row from the west edge, placed R0, and engines 3 to 5 the lower row, placed MX, so that every engine's ports face the spine. Ingress, dispatch and reset are kept to the region above the keep-out, and the merger to the region east of the upper row, by placement regions. The ingress pins and ``clk`` are on the west edge above the keep-out, the egress pins on the east edge. ``scan_in`` stands on the west edge at the spine's west end, next to engine 0 and its chains' handoff registers, and ``scan_out`` on the east edge, next to engine 5.
+The lower row starts 62 um from the west edge, east of the 60 x 60 um keep-out, and holds three engines with two 10 um channels: 62 + 3 x 238.0 + 2 x 10 + margins gives a die 797.5 um wide. The 2:1 outline makes it 398.5 um high, so the spine between the rows is 396.4 - 2 x 159.3 = 77.8 um high. Both outlines are frozen at these figures, engine 238.032 x 159.300 um and top 797.472 x 398.520 um, and the floorplan scripts only print the utilization that the netlist would give at them. Engines 0 to 2 form the upper row from the west edge, placed R0, and engines 3 to 5 the lower row, placed MX, so that every engine's ports face the spine. Ingress, dispatch and reset are kept to the region above the keep-out, and the merger to the region east of the upper row, by placement regions. A region holds its registers by name; other logic joins the region that holds most of its neighbours, and a buffer or inverter joins its loads' region only as the last repeater of a string, so that a string of repeaters on its way to a region stays along its wire and is not drawn into the region. The ingress pins and ``clk`` are on the west edge above the keep-out, the egress pins on the east edge. ``scan_in`` stands on the west edge at the spine's west end, next to engine 0 and its chains' handoff registers, and ``scan_out`` on the east edge, next to engine 5.
 
 Spare cells
 ~~~~~~~~~~~
