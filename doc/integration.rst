@@ -3,7 +3,7 @@ Integration
 
 ``pdec_top`` is a hard block for the modem's baseband in ASAP7. It runs on one clock of 1.06 GHz (943 ps) and is closed at SS, 0.63 V, 100 C with 5% OCV, with hold also met at FF. Inside it six copies of one hardened engine, ``pdec_engine``, sit in two rows around a spine of top logic. The block is delivered with the views listed under Hand-off files. The ports and their protocol are described in the interface chapter, and this chapter gives what is needed to place, power, clock, time and test the block.
 
-Release 1.1 changes the result packet's metric field for candidates that fail the CRC (interface chapter). The engine was changed by an ECO on release 1.0's layout, so its outline, pins, power pins and clock tree are unchanged, and the top's layout is release 1.0's. The hand-off's SDC files are now self-contained, one for each level, mode and corner, and its SPEF files are the sign-off's own extraction (Hand-off files).
+Release 1.2 is a new layout of both levels from release 1.1's RTL, with spare cells in the base layers of both (42 clusters of 20 cells in the engine, 89 at the top, every standard-cell site within 30 um of one), so that a later fix can be made in the metal and via layers alone. Outlines, pins and pin order, power pins and the constraints are release 1.1's. Release 1.1 changed the result packet's metric field for candidates that fail the CRC (interface chapter). The hand-off's SDC files are self-contained, one for each level, mode and corner, and its SPEF files are the sign-off's own extraction (Hand-off files).
 
 Outline
 -------
@@ -120,28 +120,28 @@ The static IR-drop limit of 3% is shared as 2.5% at the top and 0.5% inside an e
 ========  ======  =================  =================  ==============================  ==================
 Level     Share   VDD                VSS                Worst place                     Run
 ========  ======  =================  =================  ==============================  ==================
-top       2.5%    2.25% (14.2 mV)    1.65% (10.4 mV)    ``u_engine_2`` (VDD),           release 1.1, top
+top       2.5%    2.26% (14.2 mV)    1.66% (10.4 mV)    ``u_engine_2`` (VDD),           release 1.2, top
                                                         ``u_engine_4`` (VSS)
-engine    0.5%    0.442% (2.78 mV)   0.418% (2.63 mV)   at the channel buffer           release 1.1, engine
+engine    0.5%    0.442% (2.78 mV)   0.418% (2.63 mV)   at the channel buffer           release 1.2, engine
                                                         ``u_input.u_chan_0``
-sum       3%      2.69%              2.07%
+sum       3%      2.70%              2.08%
 ========  ======  =================  =================  ==============================  ==================
 
-The top's analysis feeds each engine's M6 pins with the engine's own signed-off power of 83.04 mW. That power counts every memory twice, once with its own energy from the kit's Liberty and once with the 1.2 mW for each memory that the engine's limits add. The power and the IR drop are therefore conservative estimates. The parts at SS on the workload:
+The top's analysis feeds each engine's M6 pins with the engine's own signed-off power of 83.28 mW. That power counts every memory twice, once with its own energy from the kit's Liberty and once with the 1.2 mW for each memory that the engine's limits add. The power and the IR drop are therefore conservative estimates. The parts at SS on the workload:
 
 =======================================  =========  ===================
 Part                                     Power      Run
 =======================================  =========  ===================
-engine standard cells                    17.96 mW   release 1.1, engine
-engine memories (14), kit Liberty        48.28 mW   release 1.1, engine
-engine memories, 1.2 mW each added       16.80 mW   release 1.1, engine
-engine, signed off                       83.04 mW   release 1.1, engine
-top standard cells                       2.34 mW    release 1.1, top
-six engines at 83.04 mW                  498.24 mW  release 1.1, top
-block, signed off                        500.58 mW  release 1.1, top
+engine standard cells                    18.22 mW   release 1.2, engine
+engine memories (14), kit Liberty        48.26 mW   release 1.2, engine
+engine memories, 1.2 mW each added       16.80 mW   release 1.2, engine
+engine, signed off                       83.28 mW   release 1.2, engine
+top standard cells                       2.94 mW    release 1.2, top
+six engines at 83.28 mW                  499.69 mW  release 1.2, top
+block, signed off                        502.63 mW  release 1.2, top
 =======================================  =========  ===================
 
-Without the added 1.2 mW for each memory, the same runs come to 66.24 mW for an engine and 399.78 mW for the block.
+Without the added 1.2 mW for each memory, the same runs come to 66.48 mW for an engine and 401.83 mW for the block. The spare cells take 0.056 mW of the engine's and 0.117 mW of the top's standard-cell power.
 
 Clock
 -----
@@ -300,11 +300,11 @@ The memories are the kit's abstract macros (``fakeram_256x64``, ``fakeregfile_12
 =======================  ========================================================  ==============================
 Figure                   Rests on                                                  Run
 =======================  ========================================================  ==============================
-power, 500.58 mW block,  each memory's Liberty energy plus an added 1.2 mW for     release 1.1, top,
-83.04 mW per engine      every memory (100.8 mW of the block's), so the memories   release 1.1, engine
+power, 502.63 mW block,  each memory's Liberty energy plus an added 1.2 mW for     release 1.2, top,
+83.28 mW per engine      every memory (100.8 mW of the block's), so the memories   release 1.2, engine
                          count twice
-IR drop, every figure    the same power, and the upper grid as modelled under      release 1.1, top,
-                         Feed points                                               release 1.1, engine
+IR drop, every figure    the same power, and the upper grid as modelled under      release 1.2, top,
+                         Feed points                                               release 1.2, engine
 memory timing            one typical view for every corner, with a derate of 10%   every timing run
                          late and early, twice the cells'
 memory hold              about 50 ps at every corner, covered by five BUFx2 on     Plan, Floorplan
@@ -339,15 +339,12 @@ Known limitations
 ===========================================================  ====================================  ==============================
 Limitation                                                   Figure                                Run
 ===========================================================  ====================================  ==============================
-The top's IR drop is close to its share and holds only       2.25% of 2.5% on VDD                  release 1.1, top
+The top's IR drop is close to its share and holds only       2.26% of 2.5% on VDD                  release 1.2, top
 with the upper grid feeding at every point of Feed points
-Power and IR drop are conservative, because every memory     100.8 mW of 500.58 mW added           release 1.1, top
+Power and IR drop are conservative, because every memory     100.8 mW of 502.63 mW added           release 1.2, top
 counts with its Liberty energy and another 1.2 mW
-Memory timing comes from one typical view with a doubled     engine setup +15.2 ps at SS, hold     release 1.1, engine
-derate                                                       +16.2 ps at FF
-The clock skew at the top's port registers is close to       46.5 ps against 47.2 ps at SS         top sign-off 6
-its limit
-The top's hold at FF has little margin                       +9.2 ps, a scan hop                   top sign-off 6
+Memory timing comes from one typical view with a doubled     engine setup +37.9 ps at SS, hold     release 1.2, engine
+derate                                                       +17.0 ps at FF
 The scan hops have the thinnest port budgets                 +12.0 ps inside the engine, +16.9     engine sign-off 10,
                                                              ps outside                            flat timing 7
 The time that the top uses outside an engine moves with      up to 110 ps for the reset            flat timing 4 to 6

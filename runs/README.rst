@@ -57,9 +57,16 @@ top timing t1             sign-off     +49.5 ps    0      +9.6 ps      -        
 top timing t13            sign-off     +47.8 ps    0      +22.6 ps     -         -      -               release_1_2.rst
 engine timing t12         sign-off     +37.9 ps    0      +17.0 ps     -         -      -               release_1_2.rst
 release 1.2, run 1, eng.  sign-off     +37.9 ps    0      +17.0 ps     0         0      12,296 um2      release_1_2.rst
-release 1.2, engine       sign-off     +37.9 ps    0      +17.0 ps     0         0      12,296 um2      release_1_2.rst
+release 1.2, run 2, eng.  sign-off     +37.9 ps    0      +17.0 ps     0         0      12,296 um2      release_1_2.rst
 flat timing 9             sign-off     +92.2 ps    0      +73.5 ps     -         -      -               release_1_2.rst
-release 1.2, top          sign-off     +47.8 ps    0      +22.6 ps     0         0      3,890 um2       release_1_2.rst
+release 1.2, run 2, top   sign-off     +47.8 ps    0      +22.6 ps     0         0      3,890 um2       release_1_2.rst
+top timing t14            sign-off     +51.8 ps    0      +20.8 ps     -         -      -               release_1_2.rst
+flat timing 10            sign-off     +40.0 ps    0      +64.2 ps     -         -      -               release_1_2.rst
+top timing t15            sign-off     +50.6 ps    0      +23.3 ps     -         -      -               release_1_2.rst
+flat timing 11            sign-off     +122.0 ps   0      +61.0 ps     -         -      -               release_1_2.rst
+release 1.2, engine       sign-off     +37.9 ps    0      +17.0 ps     0         0      12,296 um2      release_1_2.rst
+flat timing 12            sign-off     +122.0 ps   0      +61.0 ps     -         -      -               release_1_2.rst
+release 1.2, top          sign-off     +50.6 ps    0      +23.3 ps     0         0      3,795 um2       release_1_2.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
 A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.

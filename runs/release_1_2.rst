@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is a new layout of both levels from release 1.1's RTL, unchanged, with spare cells in the base layers, so that the next fix can be made in the metal and via layers alone. The outlines, pins and pin order, the engine constraint set and the top's constraints are release 1.1's. The one rebudget of the engine constraint set stays the only one.
+Release 1.2 is a new layout of both levels from release 1.1's RTL, unchanged, with spare cells in the base layers, so that the next fix can be made in the metal and via layers alone. It is released at commit 1c13d89, whose clean clone release run 3 signed off; the commits after it change records and documents only. The outlines, pins and pin order, the engine constraint set and the top's constraints are release 1.1's. The one rebudget of the engine constraint set stays the only one.
 
 Spare cells
 -----------
@@ -28,7 +28,7 @@ clusters added, dropped         12, 0               5, 15
 
 The spare cells' own power and leakage, from the sign-off's power analysis (power/instances.tsv, the instances named ``spare_*``): 0.056 mW in the engine (0.046 mW of it the spare registers' clock pins, 0.010 mW leakage; release run 2) and 0.117 mW at the top (0.097 mW clock, 0.020 mW leakage; the top's recording run), against 18.2 mW and 3.1 mW of the levels' own cells.
 
-A trial of the metal-only path ran on the top's final layout (not kept): an edit list of two lines rewired cluster 00's buffer to drive its first inverter, both still on ties. ``make eco BLOCK=pdec_top`` took 22 s: "0 cells added, 0 removed; placed and routed: overflow 0.0 edges 0 violations 0", "0 wiring faults, 0 router markers". A scratch sign-off configuration with ``[frozen] keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]`` against the final layout passed 6 of 6 items: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2. No fix of the next release was tried, and no spare register was taken into use.
+A trial of the metal-only path ran on release run 2's top layout (not kept): an edit list of two lines rewired cluster 00's buffer to drive its first inverter, both still on ties. ``make eco BLOCK=pdec_top`` took 22 s: "0 cells added, 0 removed; placed and routed: overflow 0.0 edges 0 violations 0", "0 wiring faults, 0 router markers". A scratch sign-off configuration with ``[frozen] keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]`` against the final layout passed 6 of 6 items: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2. No fix of the next release was tried, and no spare register was taken into use.
 
 The top's channels between engines carry no rows in release 1.2, so that no cluster and no site stands in them, and their taps and decaps went with them. The die and the core box are release 1.1's, and the sign-off's core area, which it counts from the rows, fell from 315,230 to 268,203 um2 for that reason.
 
@@ -39,7 +39,7 @@ Release 1.1's two thinnest margins were the top's. Its port-register skew of 46.
 
 The hold fix went to its cause: register paths are repaired to 20 ps at the top and 25 ps in the engine. Input ports get a margin of their own (flow/hold.tcl), because their hold buffers come out of the input budgets' setup. The port skew was not aimed at by a change of the clock scripts. The new layout's tree put the merger's registers nearer the west end's, and every layout of the attempts below stayed under 42 ps.
 
-The top was judged by the sign-off's timing group after each attempt (``signoff run signoff/pdec_top.toml --only timing``, runs t1 to t13 in build/signoff, not kept). Figures are the worst at SS for setup and port skew and at FF for hold.
+The top was judged by the sign-off's timing group after each attempt (``signoff run signoff/pdec_top.toml --only timing``, runs t1 to t15 in build/signoff, not kept). Figures are the worst at SS for setup and port skew and at FF for hold.
 
 =======  =====================================================  ==========  ==========  ===========  =========================================
 Run      Change                                                 Setup SS    Hold FF     Port skew    Cause of the miss
@@ -64,12 +64,25 @@ t9       the top repairs its inputs from the tree on again      +55.3 ps    +19.
 t11      kit of drive 2, redundant clusters dropped, merger     +55.5 ps    +27.8 ps    41.8 ps      met at the top; the engine's lane path
          mouth avoided (design review P1, P5, P6)                                                    came out at +6.2 ps
 t12      engine's routed setup margin 25 ps                     +46.5 ps    +27.3 ps    19.6 ps      an ingress input path 0.4 ps under 1.1's
-t13      top's input margin 25 ps                               +47.8 ps    +22.6 ps    19.6 ps      met: the release's layout
+t13      top's input margin 25 ps                               +47.8 ps    +22.6 ps    19.6 ps      met at the top; flat timing 9 found
+                                                                                                     engine 3's result path +2.6 ps in budget
+t14      a repeater joins its loads' region only as the last    +51.8 ps    +20.8 ps    21.7 ps      met at the top; in flat timing 10 engine
+         of a string (flow/pdec_top/groups.tcl)                                                      5's scan output -30.2 ps in budget, its
+                                                                                                     port paths padded by hold buffers
+t15      the hold repair leaves the scan outputs alone          +50.6 ps    +23.3 ps    23.8 ps      met: the release's layout; flat timing
+                                                                                                     11 +61.0 ps hold, under 1.1's +64.9 ps
 =======  =====================================================  ==========  ==========  ===========  =========================================
 
 Run t10 was stopped before it finished. The engine's own runs: t1 +22.4 ps / +16.3 ps, t2 +25.1 / +24.4, t5 +15.2 / +23.6, t7 +12.8 / +24.8, t8 +22.3 / +22.2, t11 +6.2 / +17.5, t12 +37.9 / +17.0 (setup at SS / hold at FF). The spread between layouts that differ only in the engine's timing views is large at the top (setup from +46.5 to +55.5 ps, port skew from 19.6 to 41.8 ps), so the top's margins are the outcome of this layout and not of a rule that would hold them in the next.
 
 The engine took two changes of its own. Its register paths are repaired to 25 ps of hold, 5 ps more than the top's as before, and its scan_in paths to release 1.1's 15 ps only once routed, since after a repair on placement estimates they came out 10 ps over their margin at the cost of their setup (t7: +12.8 ps). Its repair on routed wires aims 25 ps over the setup limit, since at 5 ps a lane path came out at +6.2 ps with the drive-2 kit (t11).
+
+The top's gatesim failure
+-------------------------
+
+Release run 2's top failed ``gatesim``: started from the random register values of seed 3, the final netlist stopped at 4 ns on engine 2's assertion ``credits_bounded`` in all 11 tests. A scratch build of the sign-off's own simulation command on that netlist, with a probe bound to engine 2's result unit, printed edge by edge: the unit's reset high at edges 0 and 1 (credits 8 after it, its assertions armed), low at edges 2 and 3 with spine slice 2's ``res_credit`` high, so that the credit count rose to 9 at edge 4. The bench held ``rst_n`` low from time 0, so the reset that the unit saw was the start values of its reset stages, before the pin's reset had passed the stages between the pin and the unit; slice 2's own stages held other start values, and the slice was not reset with it.
+
+The design's reset is sound: the pin's reset reaches an engine's units and its spine slice through matched stages (the slice's two local stages match the engine's pin and unit stages), and the interface chapter's minimum of four cycles low clears every stage. The check was wrong in when it began. The RTL's assertions arm on the first cycle of reset that a unit sees, and a stage's random start value can give a unit a short reset of its own while its neighbour is unreset. The bench now switches the design's assertions off at its start and on at the end of its first reset (tb/pdec_tb.sv, 40fb6cc), as the top unit's bench already did; the assertions and the RTL are unchanged. With the change all 12 runs of random start seed 3 passed on release run 2's final top netlist (the same scratch build), and release run 3's ``gatesim`` passed at both levels. What the change gives up: no bench run now checks the design's assertions between its start and the end of its first reset, a window that holds no state the interface chapter defines.
 
 Sign-off runs
 -------------
@@ -84,8 +97,18 @@ Sign-off runs
 
   ``lock`` is not applicable in the clone, which has no copy of the locked limits beside it. In the project's home at HEAD, ``signoff run ... --only lock`` passed for both levels (2 of 2 items each).
 
-Flat timing 9
--------------
+- The top's gatesim failure was traced to the bench (above) and two layout causes of flat timing were fixed (below, runs t14 and t15). The top's figures were recorded again (``--record`` with ``--only size,placement,routing,power,slack``, on t15's layout, each engine at release run 2's 83.28 mW), since its cell area had fallen 2.4%, and committed with the new pictures (1c13d89).
+- Release run 3, a fresh clone of 1c13d89 with an empty build folder, ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, started at 01:55 and took 104 minutes 22 seconds (``real 104m22.045s``). Its layouts are t15's, the same final netlists of both levels.
+
+  - ``SIGNOFF PASS pdec_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+  - ``checks: 9 passed, 0 failed`` (flat timing 12 and ``spare_cells`` among them)
+  - ``SIGNOFF PASS pdec_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``
+  - ``PASS  gatesim      24 of 24 items passed`` at both levels
+
+  ``lock`` passed for both levels in the project's home at 1c13d89 (``signoff run ... --only lock``, 2 of 2 items each). ``frozen`` is not applicable: release 1.2 is a new layout of both levels, so no start layout is frozen. ``levels`` passed at the top in the same clone, on the engine's report of the same run.
+
+Flat timing
+-----------
 
 Flat run 9 read the release's layouts in both modes at SS and FF with the one engine constraint set, which did not change. It passed (``CHECK flat_timing PASS``): budget slack +2.6 ps late and +26.5 ps early, path slack +92.2 ps setup and +73.5 ps hold. Three of these four come out thinner than release 1.1's (+16.9, +30.5, +94.8 and +64.9 ps), which the release was not to allow; this is not met.
 
@@ -101,24 +124,81 @@ u_engine_4  +38.2              +49.8              +64.9              +105.8
 u_engine_5  +16.9              +28.6              +82.3              +77.4
 ==========  =================  =================  =================  =================
 
-The budget slack of an instance is the least over both modes, corners, port groups and both edges, the path slack the least setup or hold slack of the functional mode. Five instances gained. The miss is one path: from ``u_engine_3``'s result pins to spine slice 3's result register, the top uses 642.4 ps of the 645 ps that the engine constraint set leaves outside the engine at SS (func, result_output, late), and the same path is the top's worst setup in its own sign-off (+47.8 ps in run t13). Its early budget slack, +26.5 ps, is the least of any instance, on the candidate inputs at FF. In the top's timing run t13 the path runs from the pin through an AND2 and two slew buffers over about 27 and 21 fF of wire, then through a string of ten buffers of one load each, 17 to 20 ps apiece (1.570 to 1.742 ns of its arrival, 172 ps). Their names (``rebuffer*``, ``load_slew*``) are those of the setup and slew repairs, not of the hold repair (``hold*``). Release 1.2 raised the top's routed setup margin from 20 to 60 ps, and a repair that rebuffers toward that margin and then keeps its string of buffers is the likeliest cause; it was not shown, and no change for it was made or tried.
+The budget slack of an instance is the least over both modes, corners, port groups and both edges, the path slack the least setup or hold slack of the functional mode. Five instances gained. The miss was one path: from ``u_engine_3``'s result pins to spine slice 3's result register, the top used 642.4 ps of the 645 ps that the engine constraint set leaves outside the engine at SS (func, result_output, late), and the same path was the top's worst setup in its own sign-off (+47.8 ps in run t13). In the top's layout the path ran from the pin through an AND2 at the engine's edge and then over about 500 um to the register, where a string of ten buffers of one load each stood within 2 um of one another beside it (17 to 20 ps apiece, 172 ps). The string was made by the slew and setup repairs along the wire; the region script then drew it whole into the merger's east region, one buffer after another from the register back, because each buffer's only load had joined the region in the pass before, and legalisation piled the buffers at the region's edge. The region script now lets a buffer or an inverter join its loads' region only when none of its loads is a repeater, so that only the last of a string joins (run t14). The first guess, the top's routed setup margin of 60 ps, was not the cause.
+
+Flat run 10, on t14's layout, gave engine 3's result output +215.7 ps of budget at SS, but engine 5's scan output -30.2 ps, its setup path slack +40.0 ps (``CHECK flat_timing FAIL``): the top's scan outputs come straight from engine 5's chain ends, and their ports' paths had three hold buffers each, though they stood about +47 ps over their hold at FF after global routing, against a margin of 25 ps. The hold repair now leaves the scan output ports alone, and the sign-off still judges their hold (+104.6 ps at FF or more in run t15, where the least output hold is another port's). Flat run 11, on t15's layout, passed:
+
+==========  =================  =================  =================  =================
+Instance    Budget slack,      Budget slack,      Path slack,        Path slack,
+            flat 9 (ps)        flat 11 (ps)       flat 9 (ps)        flat 11 (ps)
+==========  =================  =================  =================  =================
+u_engine_0  +52.6              +57.0              +100.4             +75.2
+u_engine_1  +51.6              +60.2              +87.2              +80.9
+u_engine_2  +46.2              +49.0              +96.8              +68.2
+u_engine_3  +2.6               +47.3              +73.5              +72.8
+u_engine_4  +49.8              +54.3              +105.8             +84.9
+u_engine_5  +28.6              +48.3              +77.4              +61.0
+==========  =================  =================  =================  =================
+
+Flat run 11's four figures: budget slack +61.5 ps late and +47.3 ps early, path slack +122.0 ps setup and +61.0 ps hold. Three are wider than release 1.1's; the hold path slack is 3.9 ps thinner than release 1.1's +64.9 ps, which the release was not to allow, and this is not met. Its path is engine 5's result word into spine slice 5's data registers at FF: the engine's clock pin is about 240 ps ahead of the slice's registers, and the path meets hold through four hold buffers (about 58 ps at FF), without which it would meet it by about 4 ps. The flow repairs hold to 20 and 25 ps, so a figure near 65 ps is what a layout happens to give, not what the flow aims at; the faster result paths of the new region rule took 20 to 30 ps of it from engines 2 and 5. No change was made for it: lifting it by 4 ps would take a hold margin near 65 ps on the engines' result paths, which would cost their setup budget at SS.
+
+Flat run 12, among release run 3's own checks on the release's layouts, which are t15's (the same final netlists), gave the same figures: ``CHECK flat_timing PASS func: port path slack setup 122.0 ps, hold 61.0 ps, budget slack late 61.5 ps, early 47.3 ps, 6 instances at SS and FF, with SPEF``; shift mode +4,201.6 ps setup, +61.0 ps hold, +298.5 ps and +47.3 ps of budget.
 
 Hand-off
 --------
 
-Not made: the top did not pass its release sign-off, so release 1.2 has no hand-off.
+In the release clone after release run 3: ``make handoff THREADS=8`` wrote 34 files into build/handoff (``handoff: 34 files in build/handoff, see build/handoff/MANIFEST.txt``), with flat timing 12's reports, and ``make handoff-compare`` read the hand-off alone in a fresh timing session of each level, mode and corner, each view written in a session of its own corner: ``handoff_compare: PASS, 24 slacks within 1.0 ps or listed``, every slack equal to the sign-off's to 0.001 ps (top +50.619 ps setup at SS, +23.343 ps hold at FF; engine +37.890 ps and +16.996 ps).
 
 Against release 1.1
 -------------------
 
-Release 1.2 is not released, so the figures stand in the sections above: engine setup +37.9 ps at SS (1.1: +15.2), hold +17.0 ps at FF (+16.2), port skew 10.2 ps (7.8), power 83.28 mW (83.04), IR drop 0.442% VDD (0.442%), 92,019 cells placed (84,438), DRC 0 with 88,799 stock markers, mutants 27 of 30 and 19 of 20, coverage 100% and 97.0%; top setup +47.8 ps at SS (+46.9), hold +22.6 ps at FF (+9.2), port skew 19.6 ps (46.5), from its timing run t13 on the release's layout, which the failed release sign-off read again.
+Release 1.1's figures are those of its release run (runs/release_1_1.rst, the README of release 1.1); release 1.2's are release run 3's, the own checks' from that run's ``make checks``.
+
+========================================  ============================  ============================
+Figure                                    Release 1.1                   Release 1.2
+========================================  ============================  ============================
+engine setup, func SS / TT / FF           +15.2 / +145.5 / +179.2 ps    +37.9 / +158.1 / +184.3 ps
+engine hold, func SS / TT / FF            +40.3 / +24.8 / +16.2 ps      +57.5 / +38.0 / +17.0 ps
+engine port skew, SS (limit 47.2 ps)      7.8 ps                        10.2 ps
+top setup, func SS / TT / FF              +46.9 / +191.7 / +259.9 ps    +50.6 / +180.3 / +245.3 ps
+top hold, func SS / TT / FF               +26.6 / +16.8 / +9.2 ps       +54.4 / +36.5 / +23.3 ps
+top port skew, SS (limit 47.2 ps)         46.5 ps                       23.8 ps
+flat path slack, setup / hold             +94.8 / +64.9 ps              +122.0 / +61.0 ps
+flat budget slack, late / early           +16.9 / +30.5 ps              +61.5 / +47.3 ps
+IR drop, engine, VDD / VSS                0.442% / 0.418%               0.442% / 0.418%
+IR drop, top, VDD / VSS                   2.25% / 1.65%                 2.26% / 1.66%
+power, engine / block                     83.04 / 500.58 mW             83.28 / 502.63 mW
+DRC markers / stock markers, engine       0 / 87,128                    0 / 88,799
+DRC markers / stock markers, top          0 / 740,431                   0 / 738,051
+LVS                                       clean at both levels          clean at both levels
+cells placed, engine / top                84,438 / release 1.0's        92,019 / 26,109
+cell area, engine / top                   11,658 / 3,198 um2            12,296 / 3,795 um2
+synthesized cells, engine / top           69,513 / 8,327                69,513 / 8,292
+spare cells, engine / top                 none                          840 / 1,780
+partition utilization, placed             53.1%                         53.4%
+top channels, widest                      10.03 um                      10.03 um
+SLVT share                                0% at both levels             0% at both levels
+throughput, N = 512, per engine           1,914 cycles                  1,914 cycles
+ingress register to buffer write          4 to 5 cycles                 4 to 5 cycles
+decision loop                             7 cycles                      7 cycles
+unknown control outputs after reset       none in 19,992 cycles         none in 19,992 cycles
+outline, engine / top                     37,918 / 317,810 um2          37,918 / 317,810 um2
+mutants, engine, all / control            27 of 30 / 19 of 20           27 of 30 / 19 of 20
+mutants, top, all / control               26 of 30 / 20 of 20           26 of 30 / 20 of 20
+coverage, top, lines / branches           100% / 97.6%                  100% / 97.6%
+========================================  ============================  ============================
+
+Release 1.1's top kept release 1.0's netlist of 8,327 cells; release 1.2 synthesizes the same RTL afresh, to 8,292 cells, which ``equiv`` and ``rtl`` compare with the layout and the RTL.
 
 What failed or went unchecked
 -----------------------------
 
-- The top failed ``gatesim`` in its release sign-off: 13 of 24 items passed. The final netlist, started from the random register values of seed 3, stops at time 4,000 on engine 2's assertion ``credits_bounded`` (rtl/eng_result.sv, line 93) in every one of its 11 tests. The synthesized netlist and the other starts pass. The cause was not analysed. The spare registers change the set of registers that a random start fills, and the layout's netlist differs from release 1.1's, so either could be at work. Release 1.2 is therefore not released, and release 1.1 stays current.
+- Unmet: flat timing's hold path slack, +61.0 ps (engine 5's result word at FF), is 3.9 ps thinner than release 1.1's +64.9 ps, though the release was to leave no margin thinner (Flat timing, above). Every other margin of the requirement is wider than release 1.1's.
+- Release run 2's top failed ``gatesim`` (13 of 24 items passed): an assertion armed by a random start's short reset, which the bench now leaves unchecked until the end of its first reset (above). Release run 3 passed it at both levels.
 - The first release run failed ``record`` on the engine, and was stopped before the top (above).
-- The top's margins came out of thirteen layouts that differ in the engine's timing views, and moved by up to 22 ps between them (setup) and 41.8 to 11.7 ps (port skew). No rule in the flow holds them; the port skew is not fixed at its cause.
+- The top's margins came out of fifteen layouts, and moved by up to 22 ps between them (setup) and 41.8 to 11.7 ps (port skew). No rule in the flow holds them; the port skew is not fixed at its cause.
+- The hold repair leaves the scan output ports alone; their hold rests on the sign-off (+104.6 ps at FF or more). Why the repair padded those paths beyond its margin was not found.
+- The flow's hold repair sets its false paths in every mode with ``set_mode``, which changes the current mode, and the mode that each repair round then works in was not analysed.
 - The input ports' hold margins are set from the measured offset between the layout tool's timing and the sign-off's, which varies bit by bit by up to 12 ps.
 - The review's findings P2 and P3 (a fix that needs more than one cluster, the spare register's tap at the top) are written down in the plan and covered by no test.
 - No fix was made with the spares beyond the trial above; no spare register was taken into use, and the spare registers are not checked against the RTL beyond the sign-off's ``equiv`` and ``rtl`` (which passed).
