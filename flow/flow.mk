@@ -41,7 +41,12 @@ route_inputs = $(call common_inputs,$(1)) flow/$(1)/route.tcl $(wildcard flow/$(
   $(FLOW_HOOKS)/route.tcl flow/design_checks.tcl flow/report_timing.tcl flow/clock_report.tcl
 groute_inputs = build/$(1)/5_clock.odb $(call route_inputs,$(1))
 droute_inputs = build/$(1)/6_1_groute.odb $(call route_inputs,$(1))
-final_inputs = build/$(1)/6_2_droute.odb $(call route_inputs,$(1))
+# the top's routed layout takes its boundary hold buffers before fill
+final_start_pdec_engine := 6_2_droute
+final_start_pdec_top := 6_3_hold
+hold_inputs = build/$(1)/6_2_droute.odb $(call route_inputs,$(1)) flow/$(1)/boundary_hold.tcl $(FLOW_HOOKS)/eco.tcl \
+  flow/macros.tcl
+final_inputs = build/$(1)/$(final_start_$(1)).odb $(call route_inputs,$(1))
 gds_inputs = build/$(1)/6_final.def flow/gds.py flow/libraries.tcl $(extra_lefs_$(1)) $(extra_gds_$(1))
 views_inputs = build/$(1)/6_final.odb $(call common_inputs,$(1)) flow/views.tcl $(FLOW_HOOKS)/route.tcl
 picture_inputs = build/$(1)/4_place.def flow/libraries.tcl flow/picture.tcl $(extra_lefs_$(1))
@@ -66,7 +71,7 @@ endef
 
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: FORCE synth floorplan gplace place clock groute droute route gds picture routed-picture views signoff check-floorplan early ci-flow feed-points port-groups congestion-picture
+.PHONY: FORCE synth floorplan gplace place clock groute droute boundary-hold route gds picture routed-picture views signoff check-floorplan early ci-flow feed-points port-groups congestion-picture
 
 build/%/synth.sha: FORCE $$(extra_libs_$$*)
 	$(call content_hash,$(call synth_inputs,$*))
@@ -86,7 +91,9 @@ build/%/groute.sha: FORCE build/%/5_clock.odb
 	$(call content_hash,$(call groute_inputs,$*))
 build/%/droute.sha: FORCE build/%/6_1_groute.odb
 	$(call content_hash,$(call droute_inputs,$*))
-build/%/final.sha: FORCE build/%/6_2_droute.odb
+build/%/hold.sha: FORCE build/%/6_2_droute.odb
+	$(call content_hash,$(call hold_inputs,$*))
+build/%/final.sha: FORCE build/%/$$(final_start_$$*).odb
 	$(call content_hash,$(call final_inputs,$*))
 build/%/gds.sha: FORCE build/%/6_final.def $$(extra_lefs_$$*) $$(extra_gds_$$*)
 	$(call content_hash,$(call gds_inputs,$*))
@@ -120,6 +127,10 @@ build/%/6_1_groute.odb: build/%/groute.sha
 
 build/%/6_2_droute.odb: build/%/droute.sha
 	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) ROUTE_STEP=detailed $(PNR_RUN) flow/$*/route.tcl,droute,$*)
+
+build/%/6_3_hold.odb: build/%/hold.sha
+	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR_RUN) flow/$*/boundary_hold.tcl,hold,$*)
+	@cat build/$*/reports/hold_boundary.txt
 
 build/%/6_final.odb: build/%/final.sha
 	$(call run_stage,THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) ROUTE_STEP=final $(PNR_RUN) flow/$*/route.tcl,final,$*)
@@ -186,6 +197,7 @@ place: build/$(BLOCK)/4_place.odb
 clock: build/$(BLOCK)/5_clock.odb
 groute: build/$(BLOCK)/6_1_groute.odb
 droute: build/$(BLOCK)/6_2_droute.odb
+boundary-hold: build/pdec_top/6_3_hold.odb
 route: build/$(BLOCK)/6_final.odb
 gds: build/$(BLOCK)/6_final.gds
 views: $(ENGINE_VIEWS)/pdec_engine_SS.lib

@@ -113,10 +113,10 @@ if {$::env(ROUTE_STEP) eq "detailed"} {
   write_db $build_dir/6_2_droute.odb
 }
 
-# fill, checks and the final views of the layout
+# fill, checks and the final views of the layout, after the boundary hold buffers (boundary_hold.tcl)
 if {$::env(ROUTE_STEP) eq "final"} {
   set stage final
-  set load_from $build_dir/6_2_droute.odb
+  set load_from $build_dir/6_3_hold.odb
   source flow/load.tcl
 
   # the spare registers join the other spare cells under dont_touch once their clock, scan enable and

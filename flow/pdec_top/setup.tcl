@@ -93,3 +93,12 @@ set routed_clock_slew 55
 # may use every track below M7, and the detailed router, with the rest of the die nearly empty,
 # has room to spare
 set routing_adjustments {M2-M6 0.0 M7 0.25}
+
+# boundary hold: every hold path through an engine's pin keeps this much at FF, by buffers added on
+# the routed layout; flat timing read those paths 1.3 ps under the top's own timing (release 1.2's
+# first layout) and release 1.1's least was +64.9 ps, while the hold repair's margin and its padding
+# left engine 5's result word at +62.3 ps; an endpoint takes a buffer only with this much setup at SS
+set boundary_hold_margin 70
+set boundary_hold_buffer BUFx2_ASAP7_75t_R
+set boundary_hold_rounds 3
+set boundary_setup_room 120
