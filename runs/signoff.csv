@@ -13,7 +13,7 @@ pdec_engine,synth_cells,69685
 pdec_engine,timed_endpoints,44092
 pdec_engine,wire_length_um,668416
 pdec_top,bench_engine_cycles_per_candidate,1914
-pdec_top,cell_area_um2,3795.45
+pdec_top,cell_area_um2,3795.89
 pdec_top,core_area_um2,268203
 pdec_top,die_area_um2,317809
 pdec_top,excepted_endpoints,4
@@ -25,4 +25,4 @@ pdec_top,power_mw,502.629
 pdec_top,setup_slack_ns,0.050619
 pdec_top,synth_cells,8292
 pdec_top,timed_endpoints,19401
-pdec_top,wire_length_um,380757
+pdec_top,wire_length_um,380773
