@@ -414,3 +414,5 @@ shift, others     both  4,000 ps  as func   40% of the 10 ns period
 ================  ====  ========  ========  ===========================================================
 
 The same engine constraint set serves all six instances, and the flat timing run checks it for the nearest and farthest instances.
+
+The top holds every hold path through an engine's pin to at least 70 ps at FF, in both modes. The hold repair aims at 20 ps for the register hops and 25 ps for the ports, and what a boundary path keeps above that is what the repair's padding and the layout happen to give: in release 1.2's layout before the stage below, engine 5's result word held by +62.3 ps in the top's timing and +61.0 ps in flat timing, under release 1.1's +64.9 ps. The top's boundary hold stage, a scripted ECO on the routed database between detailed routing and fill, puts a BUFx2 in front of each endpoint under 70 ps, among fixed cells, and routes it, in rounds until none is left; an endpoint with under 120 ps of setup at SS is left alone and named in its report. The 70 ps leave about 5 ps above release 1.1's figure, since flat timing reads these paths about 1.3 ps under the top's own timing, and a buffer costs its path about 30 ps of setup at SS, where the six paths that took one in release 1.2 had 590 to 628 ps.

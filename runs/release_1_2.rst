@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is a new layout of both levels from release 1.1's RTL, unchanged, with spare cells in the base layers, so that the next fix can be made in the metal and via layers alone. It is released at commit 1c13d89, whose clean clone release run 3 signed off; the commits after it change records and documents only. The outlines, pins and pin order, the engine constraint set and the top's constraints are release 1.1's. The one rebudget of the engine constraint set stays the only one.
+Release 1.2 is a new layout of both levels from release 1.1's RTL, unchanged, with spare cells in the base layers, so that the next fix can be made in the metal and via layers alone. It is released at commit 1a54012, whose clean clone release run 4 signed off; the commits after it change records and documents only. Release run 3 had signed off commit 1c13d89, whose layout left flat timing's hold path slack 3.9 ps under release 1.1's; the top's boundary hold stage (run t16, Margins) mends that on the same routed layout, and 1c13d89 is not the release. The outlines, pins and pin order, the engine constraint set and the top's constraints are release 1.1's. The one rebudget of the engine constraint set stays the only one.
 
 Spare cells
 -----------
@@ -39,7 +39,7 @@ Release 1.1's two thinnest margins were the top's. Its port-register skew of 46.
 
 The hold fix went to its cause: register paths are repaired to 20 ps at the top and 25 ps in the engine. Input ports get a margin of their own (flow/hold.tcl), because their hold buffers come out of the input budgets' setup. The port skew was not aimed at by a change of the clock scripts. The new layout's tree put the merger's registers nearer the west end's, and every layout of the attempts below stayed under 42 ps.
 
-The top was judged by the sign-off's timing group after each attempt (``signoff run signoff/pdec_top.toml --only timing``, runs t1 to t15 in build/signoff, not kept). Figures are the worst at SS for setup and port skew and at FF for hold.
+The top was judged by the sign-off's timing group after each attempt (``signoff run signoff/pdec_top.toml --only timing``, runs t1 to t16 in build/signoff, not kept). Figures are the worst at SS for setup and port skew and at FF for hold.
 
 =======  =====================================================  ==========  ==========  ===========  =========================================
 Run      Change                                                 Setup SS    Hold FF     Port skew    Cause of the miss
@@ -69,11 +69,16 @@ t13      top's input margin 25 ps                               +47.8 ps    +22.
 t14      a repeater joins its loads' region only as the last    +51.8 ps    +20.8 ps    21.7 ps      met at the top; in flat timing 10 engine
          of a string (flow/pdec_top/groups.tcl)                                                      5's scan output -30.2 ps in budget, its
                                                                                                      port paths padded by hold buffers
-t15      the hold repair leaves the scan outputs alone          +50.6 ps    +23.3 ps    23.8 ps      met: the release's layout; flat timing
-                                                                                                     11 +61.0 ps hold, under 1.1's +64.9 ps
+t15      the hold repair leaves the scan outputs alone          +50.6 ps    +23.3 ps    23.8 ps      met at the top; flat timing 11 +61.0 ps
+                                                                                                     hold, under 1.1's +64.9 ps
+t16      boundary hold stage after detailed routing: six hold   +50.6 ps    +23.3 ps    23.8 ps      met: the release's layout; flat timing
+         buffers at engine pins (flow/pdec_top/                                                      13 +70.4 ps hold
+         boundary_hold.tcl)
 =======  =====================================================  ==========  ==========  ===========  =========================================
 
 Run t10 was stopped before it finished. The engine's own runs: t1 +22.4 ps / +16.3 ps, t2 +25.1 / +24.4, t5 +15.2 / +23.6, t7 +12.8 / +24.8, t8 +22.3 / +22.2, t11 +6.2 / +17.5, t12 +37.9 / +17.0 (setup at SS / hold at FF). The spread between layouts that differ only in the engine's timing views is large at the top (setup from +46.5 to +55.5 ps, port skew from 19.6 to 41.8 ps), so the top's margins are the outcome of this layout and not of a rule that would hold them in the next.
+
+Run t16 is t15's layout through detailed routing, unchanged: its floorplan to detailed-routing stages ran again, because the top's setup script gained the stage's settings, and gave the same routed databases byte for byte (sha256 of 6_1_groute.odb and 6_2_droute.odb equal). Between detailed routing and fill, the top's boundary hold stage (Plan, Timing budgets) found in its report (reports/hold_boundary.txt) six endpoints under 70 ps of hold at FF on paths through an engine's pin: engine 5's result bits 59, 47 and 11 at +62.4, +64.8 and +65.3 ps and its result clock gate's enable at +67.1 ps, and engine 2's bits 53 and 49 at +69.5 and +69.9 ps, each with 590 to 628 ps of setup at SS. It put one BUFx2 in front of each, among fixed cells, and routed them: "round 1: 6 buffers placed and routed: overflow 0.0 edges 0 violations 0"; a second round found none under the margin. The stage took under two minutes. The top's sign-off timing on t16 (``--only timing``) gave t15's figures: setup +50.619 ps at SS, hold +23.343 ps at FF, port skew 23.75 ps at SS against t15's 23.80. Recorded again (``--record`` with ``--only size,placement,routing,power,slack``, 1a54012), the top's cell area rose by 0.44 um2 to 3,795.9 um2 and its wire length by 16 um; power and slack stayed.
 
 The engine took two changes of its own. Its register paths are repaired to 25 ps of hold, 5 ps more than the top's as before, and its scan_in paths to release 1.1's 15 ps only once routed, since after a repair on placement estimates they came out 10 ps over their margin at the cost of their setup (t7: +12.8 ps). Its repair on routed wires aims 25 ps over the setup limit, since at 5 ps a lane path came out at +6.2 ps with the drive-2 kit (t11).
 
@@ -106,6 +111,16 @@ Sign-off runs
   - ``PASS  gatesim      24 of 24 items passed`` at both levels
 
   ``lock`` passed for both levels in the project's home at 1c13d89 (``signoff run ... --only lock``, 2 of 2 items each). ``frozen`` is not applicable: release 1.2 is a new layout of both levels, so no start layout is frozen. ``levels`` passed at the top in the same clone, on the engine's report of the same run.
+
+- The top's boundary hold stage was added (ce0c7ed, run t16), and the top's figures were recorded again on t16's layout and committed with its routed picture (1a54012).
+- Release run 4, a fresh clone of 1a54012 with an empty build folder, ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, started at 04:57 and took 116 minutes 47 seconds (``real 116m46.829s``). Its layouts are t16's: the engine's final netlist is release run 3's, and the top's is t15's with the six boundary hold buffers (26,115 placed cells).
+
+  - ``SIGNOFF PASS pdec_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+  - ``checks: 9 passed, 0 failed`` (flat timing 14 and ``spare_cells`` among them)
+  - ``SIGNOFF PASS pdec_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``
+  - ``PASS  gatesim      24 of 24 items passed`` at both levels, ``PASS  record`` at both (15 and 16 items)
+
+  ``lock`` passed for both levels in the project's home at 1a54012 (``signoff run ... --only lock``: "0 of 2 locked files are missing or changed"). The engine's timing figures equal release run 3's to the last digit; the top's differ from release run 3's by at most 0.09 ps (port skew 23.75 against 23.80 ps, output setup +147.26 against +147.35 ps).
 
 Flat timing
 -----------
@@ -140,19 +155,33 @@ u_engine_4  +49.8              +54.3              +105.8             +84.9
 u_engine_5  +28.6              +48.3              +77.4              +61.0
 ==========  =================  =================  =================  =================
 
-Flat run 11's four figures: budget slack +61.5 ps late and +47.3 ps early, path slack +122.0 ps setup and +61.0 ps hold. Three are wider than release 1.1's; the hold path slack is 3.9 ps thinner than release 1.1's +64.9 ps, which the release was not to allow, and this is not met. Its path is engine 5's result word into spine slice 5's data registers at FF: the engine's clock pin is about 240 ps ahead of the slice's registers, and the path meets hold through four hold buffers (about 58 ps at FF), without which it would meet it by about 4 ps. The flow repairs hold to 20 and 25 ps, so a figure near 65 ps is what a layout happens to give, not what the flow aims at; the faster result paths of the new region rule took 20 to 30 ps of it from engines 2 and 5. No change was made for it: lifting it by 4 ps would take a hold margin near 65 ps on the engines' result paths, which would cost their setup budget at SS.
+Flat run 11's four figures: budget slack +61.5 ps late and +47.3 ps early, path slack +122.0 ps setup and +61.0 ps hold. Three are wider than release 1.1's; the hold path slack is 3.9 ps thinner than release 1.1's +64.9 ps, which the release was not to allow, and this is not met. Its path is engine 5's result word into spine slice 5's data registers at FF: the engine's clock pin is about 240 ps ahead of the slice's registers, and the path meets hold through four hold buffers (about 58 ps at FF), without which it would meet it by about 4 ps. The flow repairs hold to 20 and 25 ps, so a figure near 65 ps is what a layout happens to give, not what the flow aims at; the faster result paths of the new region rule took 20 to 30 ps of it from engines 2 and 5. The reading recorded with release run 3, that lifting it would cost the result paths' setup budget at SS, was wrong: at the top those paths have about 590 ps of setup at SS, and engine 5's result output 431 ps of late budget in flat timing.
 
-Flat run 12, among release run 3's own checks on the release's layouts, which are t15's (the same final netlists), gave the same figures: ``CHECK flat_timing PASS func: port path slack setup 122.0 ps, hold 61.0 ps, budget slack late 61.5 ps, early 47.3 ps, 6 instances at SS and FF, with SPEF``; shift mode +4,201.6 ps setup, +61.0 ps hold, +298.5 ps and +47.3 ps of budget.
+Flat run 12, among release run 3's own checks on that run's layouts, which are t15's (the same final netlists), gave the same figures: ``CHECK flat_timing PASS func: port path slack setup 122.0 ps, hold 61.0 ps, budget slack late 61.5 ps, early 47.3 ps, 6 instances at SS and FF, with SPEF``; shift mode +4,201.6 ps setup, +61.0 ps hold, +298.5 ps and +47.3 ps of budget.
+
+Flat run 13 read t16's layout in the project's home, and flat run 14, among release run 4's own checks, the release's, which is t16's (the same final netlists). Both gave ``CHECK flat_timing PASS func: port path slack setup 122.0 ps, hold 70.4 ps, budget slack late 61.5 ps, early 47.3 ps, 6 instances at SS and FF, with SPEF``; shift mode +4,201.6 ps setup, +70.4 ps hold, +298.5 ps and +47.3 ps of budget. All four figures are wider than release 1.1's. The least hold path is now engine 5's scan output at FF (+70.4 ps), which the stage leaves alone, since in the top's own timing those port paths hold by +104.6 ps or more at FF.
+
+==========  =================  =================  =================  =================
+Instance    Budget slack,      Budget slack,      Path slack,        Path slack,
+            flat 11 (ps)       flat 14 (ps)       flat 11 (ps)       flat 14 (ps)
+==========  =================  =================  =================  =================
+u_engine_0  +57.0              +57.0              +75.2              +75.2
+u_engine_1  +60.2              +60.2              +80.9              +80.9
+u_engine_2  +49.0              +49.0              +68.2              +72.1
+u_engine_3  +47.3              +47.3              +72.8              +72.8
+u_engine_4  +54.3              +54.3              +84.9              +84.9
+u_engine_5  +48.3              +49.7              +61.0              +70.4
+==========  =================  =================  =================  =================
 
 Hand-off
 --------
 
-In the release clone after release run 3: ``make handoff THREADS=8`` wrote 34 files into build/handoff (``handoff: 34 files in build/handoff, see build/handoff/MANIFEST.txt``), with flat timing 12's reports, and ``make handoff-compare`` read the hand-off alone in a fresh timing session of each level, mode and corner, each view written in a session of its own corner: ``handoff_compare: PASS, 24 slacks within 1.0 ps or listed``, every slack equal to the sign-off's to 0.001 ps (top +50.619 ps setup at SS, +23.343 ps hold at FF; engine +37.890 ps and +16.996 ps).
+In the release clone after release run 4: ``make handoff THREADS=8`` (3 minutes) wrote 34 files into build/handoff (``handoff: 34 files in build/handoff, see build/handoff/MANIFEST.txt``), with flat timing 14's reports, and ``make handoff-compare`` (2 minutes) read the hand-off alone in a fresh timing session of each level, mode and corner, each view written in a session of its own corner: ``handoff_compare: PASS, 24 slacks within 1.0 ps or listed``, every slack equal to the sign-off's to 0.001 ps (top +50.619 ps setup at SS, +23.343 ps hold at FF; engine +37.890 ps and +16.996 ps).
 
 Against release 1.1
 -------------------
 
-Release 1.1's figures are those of its release run (runs/release_1_1.rst, the README of release 1.1); release 1.2's are release run 3's, the own checks' from that run's ``make checks``.
+Release 1.1's figures are those of its release run (runs/release_1_1.rst, the README of release 1.1); release 1.2's are release run 4's, the own checks' from that run's ``make checks``.
 
 ========================================  ============================  ============================
 Figure                                    Release 1.1                   Release 1.2
@@ -163,16 +192,16 @@ engine port skew, SS (limit 47.2 ps)      7.8 ps                        10.2 ps
 top setup, func SS / TT / FF              +46.9 / +191.7 / +259.9 ps    +50.6 / +180.3 / +245.3 ps
 top hold, func SS / TT / FF               +26.6 / +16.8 / +9.2 ps       +54.4 / +36.5 / +23.3 ps
 top port skew, SS (limit 47.2 ps)         46.5 ps                       23.8 ps
-flat path slack, setup / hold             +94.8 / +64.9 ps              +122.0 / +61.0 ps
+flat path slack, setup / hold             +94.8 / +64.9 ps              +122.0 / +70.4 ps
 flat budget slack, late / early           +16.9 / +30.5 ps              +61.5 / +47.3 ps
 IR drop, engine, VDD / VSS                0.442% / 0.418%               0.442% / 0.418%
 IR drop, top, VDD / VSS                   2.25% / 1.65%                 2.26% / 1.66%
 power, engine / block                     83.04 / 500.58 mW             83.28 / 502.63 mW
 DRC markers / stock markers, engine       0 / 87,128                    0 / 88,799
-DRC markers / stock markers, top          0 / 740,431                   0 / 738,051
+DRC markers / stock markers, top          0 / 740,431                   0 / 738,055
 LVS                                       clean at both levels          clean at both levels
-cells placed, engine / top                84,438 / release 1.0's        92,019 / 26,109
-cell area, engine / top                   11,658 / 3,198 um2            12,296 / 3,795 um2
+cells placed, engine / top                84,438 / release 1.0's        92,019 / 26,115
+cell area, engine / top                   11,658 / 3,198 um2            12,296 / 3,796 um2
 synthesized cells, engine / top           69,513 / 8,327                69,513 / 8,292
 spare cells, engine / top                 none                          840 / 1,780
 partition utilization, placed             53.1%                         53.4%
@@ -193,11 +222,12 @@ Release 1.1's top kept release 1.0's netlist of 8,327 cells; release 1.2 synthes
 What failed or went unchecked
 -----------------------------
 
-- Unmet: flat timing's hold path slack, +61.0 ps (engine 5's result word at FF), is 3.9 ps thinner than release 1.1's +64.9 ps, though the release was to leave no margin thinner (Flat timing, above). Every other margin of the requirement is wider than release 1.1's.
+- Release run 3's layout (1c13d89) left flat timing's hold path slack at +61.0 ps (engine 5's result word at FF), 3.9 ps thinner than release 1.1's +64.9 ps, though the release was to leave no margin thinner. The top's boundary hold stage lifted it to +70.4 ps (run t16, flat runs 13 and 14), and release run 4 signed off that layout. Every margin of the requirement is now wider than release 1.1's.
+- The boundary hold stage is a step of the flow, not a check: it aims at 70 ps in the top's own timing, which flat timing read about 1.3 ps lower on t15, and its report names any endpoint still under the margin or left alone for its setup; flat timing and the sign-off judge the result. CI does not run it, since CI builds no top layout.
 - Release run 2's top failed ``gatesim`` (13 of 24 items passed): an assertion armed by a random start's short reset, which the bench now leaves unchecked until the end of its first reset (above). Release run 3 passed it at both levels.
 - The first release run failed ``record`` on the engine, and was stopped before the top (above).
 - The top's margins came out of fifteen layouts, and moved by up to 22 ps between them (setup) and 41.8 to 11.7 ps (port skew). No rule in the flow holds them; the port skew is not fixed at its cause.
-- The hold repair leaves the scan output ports alone; their hold rests on the sign-off (+104.6 ps at FF or more). Why the repair padded those paths beyond its margin was not found.
+- The hold repair leaves the scan output ports alone; their hold rests on the sign-off (+104.6 ps at FF or more). Why the repair padded those paths beyond its margin was not found. A related reading, not analysed further: read in a session of their own on t15's databases, engine 5's result paths held by +12.3 ps at the least after the clock-tree stage (bit 43, with no hold buffer), under that stage's repair margins of 20 and 25 ps, and by +52.7 ps at the least after global routing, whose second repair round notes in its log that it pads endpoints that meet hold narrowly, with more allowance where skew is on purpose.
 - The flow's hold repair sets its false paths in every mode with ``set_mode``, which changes the current mode, and the mode that each repair round then works in was not analysed.
 - The input ports' hold margins are set from the measured offset between the layout tool's timing and the sign-off's, which varies bit by bit by up to 12 ps.
 - The review's findings P2 and P3 (a fix that needs more than one cluster, the spare register's tap at the top) are written down in the plan and covered by no test.
