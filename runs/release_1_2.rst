@@ -121,6 +121,7 @@ Sign-off runs
   - ``PASS  gatesim      24 of 24 items passed`` at both levels, ``PASS  record`` at both (15 and 16 items)
 
   ``lock`` passed for both levels in the project's home at 1a54012 (``signoff run ... --only lock``: "0 of 2 locked files are missing or changed"). The engine's timing figures equal release run 3's to the last digit; the top's differ from release run 3's by at most 0.09 ps (port skew 23.75 against 23.80 ps, output setup +147.26 against +147.35 ps).
+- CI (``.ci/run``) from a clean clone of 8befc75, with an empty home folder, passed in 1,019 s (``ci: passed in 1019 s``), under the 20 minutes that the release allows.
 
 Flat timing
 -----------
