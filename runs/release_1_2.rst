@@ -122,6 +122,7 @@ Sign-off runs
 
   ``lock`` passed for both levels in the project's home at 1a54012 (``signoff run ... --only lock``: "0 of 2 locked files are missing or changed"). The engine's timing figures equal release run 3's to the last digit; the top's differ from release run 3's by at most 0.09 ps (port skew 23.75 against 23.80 ps, output setup +147.26 against +147.35 ps).
 - CI (``.ci/run``) from a clean clone of 8befc75, with an empty home folder, passed in 1,019 s (``ci: passed in 1019 s``), under the 20 minutes that the release allows.
+- CI on 30d774b failed after 270 s: the machine's disk was full, so synthesis of the top could not write its netlist and the mutants check stopped ("No space left on device"). After old build folders outside the project were removed, CI from a clean clone of 30d774b, with an empty home folder, passed in 963 s (``ci: passed in 963 s``). The design and the flow were not changed between the two runs.
 
 Flat timing
 -----------
