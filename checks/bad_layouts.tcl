@@ -76,4 +76,110 @@ if {$::env(BAD_KIND) eq "spare_cluster"} {
   puts [format "spare_%s removed, %.1f um from the nearest cluster" $lonely [expr {$lonely_distance / $dbu}]]
 }
 
+# spare clusters by number, with the centre of their cells' boxes, and their removal with their tie nets
+proc spare_clusters {block_db} {
+  set cells {}
+  foreach inst [$block_db getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+      dict lappend cells $cluster $inst
+    }
+  }
+  set clusters {}
+  dict for {cluster insts} $cells {
+    set boxes [lmap inst $insts {$inst getBBox}]
+    set lx [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set ux [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set ly [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set uy [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    dict set clusters $cluster [list [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}] $insts]
+  }
+  return $clusters
+}
+proc remove_clusters {block_db clusters numbers} {
+  foreach number $numbers {
+    set nets [lmap net [$block_db getNets] {expr {[string match spare_${number}_low_* [$net getName]] ? $net : [continue]}}]
+    set insts [lindex [dict get $clusters $number] 2]
+    foreach item [concat $nets $insts] {
+      $item setDoNotTouch 0
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    foreach inst $insts {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+if {$::env(BAD_KIND) eq "spare_hole"} {
+  # the cluster nearest the centre of all clusters gone, with every cluster within 50 um of it, so
+  # that the sites of the hole find their second-nearest cluster beyond twice the reach
+  set dbu [$block_db getDbUnitsPerMicron]
+  set clusters [spare_clusters $block_db]
+  set xs [lmap {number item} $clusters {lindex $item 0}]
+  set ys [lmap {number item} $clusters {lindex $item 1}]
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set middle ""
+  dict for {number item} $clusters {
+    set distance [expr {abs([lindex $item 0] - $centre_x) + abs([lindex $item 1] - $centre_y)}]
+    if {$middle eq "" || $distance < $middle_distance} {
+      set middle $number
+      set middle_distance $distance
+    }
+  }
+  lassign [dict get $clusters $middle] middle_x middle_y
+  set gone {}
+  dict for {number item} $clusters {
+    if {abs([lindex $item 0] - $middle_x) + abs([lindex $item 1] - $middle_y) <= 50.0 * $dbu} {
+      lappend gone $number
+    }
+  }
+  remove_clusters $block_db $clusters $gone
+  puts "spare clusters removed around spare_$middle: [join [lmap number $gone {string cat spare_ $number}] {, }]"
+}
+
+if {$::env(BAD_KIND) in {spare_slice spare_early_clock}} {
+  # the clusters within 35 um of spine slice 0's configuration register: gone, so that no spare
+  # register stands within the reach of 30 um of it, or with their registers' clock pins moved from
+  # their leaf onto the output of the tap of engine 0, so that they clock far earlier than it
+  set dbu [$block_db getDbUnitsPerMicron]
+  set register ""
+  foreach inst [$block_db getInsts] {
+    if {[regexp {^u_spine\.g_slice\\?\[0\\?\]\.cfg_q} [$inst getName]]} {
+      set register $inst
+    }
+  }
+  if {$register eq ""} {
+    error "no configuration register in spine slice 0"
+  }
+  set box [$register getBBox]
+  set register_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set register_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set clusters [spare_clusters $block_db]
+  set gone {}
+  dict for {number item} $clusters {
+    if {abs([lindex $item 0] - $register_x) + abs([lindex $item 1] - $register_y) <= 35.0 * $dbu} {
+      lappend gone $number
+    }
+  }
+  if {$::env(BAD_KIND) eq "spare_slice"} {
+    remove_clusters $block_db $clusters $gone
+    puts "spare clusters removed beside [$register getName]: [join [lmap number $gone {string cat spare_ $number}] {, }]"
+  } else {
+    set tap_net [[[$block_db findInst clk_tap_0] findITerm Y] getNet]
+    foreach number $gone {
+      foreach inst [lindex [dict get $clusters $number] 2] {
+        if {[string match spare_*_register_* [$inst getName]]} {
+          $inst setDoNotTouch 0
+          set clock [$inst findITerm CLK]
+          $clock disconnect
+          $clock connect $tap_net
+          puts "[$inst getName]: clock pin on [$tap_net getName]"
+        }
+      }
+    }
+  }
+}
+
 write_db $::env(BAD_OUT)

@@ -2,7 +2,7 @@ include tools/checks.mk
 
 CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
-CHECKS := slvt_share engine_utilization top_channels ingress_latency decision_loop xcheck scan_shift flat_timing spare_cells
+CHECKS := slvt_share engine_utilization top_channels ingress_latency decision_loop xcheck scan_shift flat_timing spare_cells spare_fixes
 
 # databases and netlists; the SLVT share takes each level's final netlist once it exists
 SLVT_ENGINE ?= $(firstword $(wildcard build/pdec_engine/6_final.v) build/pdec_engine/1_synth.v)
@@ -13,6 +13,7 @@ ENGINE_PLACED ?= build/pdec_engine/4_place.odb
 TOP_PLACED ?= build/pdec_top/4_place.odb
 ENGINE_FINAL ?= build/pdec_engine/6_final.odb
 TOP_FINAL ?= build/pdec_top/6_final.odb
+TOP_FINAL_SPEF ?= build/pdec_top/6_final.spef
 ENGINE_SYNTH ?= build/pdec_engine/1_synth.v
 TOP_SYNTH ?= build/pdec_top/1_synth.v
 ENGINE_SCAN_CHAINS ?= build/pdec_engine/scan_chains.tsv
@@ -218,6 +219,28 @@ spare_cells:
 	echo "CHECK spare_cells $$([ $$status -eq 0 ] && echo PASS || echo FAIL) $${verdict#; }"; \
 	test $$status -eq 0
 
+# what a fix finds among the spare cells of each level's final layout: the second-nearest cluster of
+# every site, and at the top the spare registers within reach of each spine slice register and their
+# clock arrival at SS and at FF, each corner in a session of its own
+FIX_DIR := $(CHECKS_DIR)/spare_fixes
+FIX_LEVELS ?= pdec_engine pdec_top
+FIX_CORNERS := SS FF
+fix_db_pdec_engine = $(ENGINE_FINAL)
+fix_db_pdec_top = $(TOP_FINAL)
+
+spare_fixes:
+	@mkdir -p $(FIX_DIR)
+	@rm -f $(FIX_DIR)/*.verdict
+	@$(foreach level,$(FIX_LEVELS),FIX_BLOCK=$(level) FIX_DB=$(fix_db_$(level)) FIX_REPORT=$(FIX_DIR)/$(level)_second.txt \
+	  FIX_VERDICT=$(FIX_DIR)/$(level)_second.verdict THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) checks/spare_fixes.tcl > $(FIX_DIR)/$(level)_second.log 2>&1 || true;)
+	@$(if $(filter pdec_top,$(FIX_LEVELS)),$(foreach corner,$(FIX_CORNERS),FIX_BLOCK=pdec_top FIX_DB=$(TOP_FINAL) \
+	  FIX_SPEF=$(TOP_FINAL_SPEF) FIX_CORNER=$(corner) FIX_REPORT=$(FIX_DIR)/pdec_top_registers_$(corner).tsv \
+	  FIX_VERDICT=$(FIX_DIR)/pdec_top_registers_$(corner).verdict THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) checks/spare_fixes.tcl > $(FIX_DIR)/pdec_top_registers_$(corner).log 2>&1 || true;))
+	@python3 checks/combine.py spare_fixes $(FIX_LEVELS:%=$(FIX_DIR)/%_second.verdict) \
+	  $(if $(filter pdec_top,$(FIX_LEVELS)),$(FIX_CORNERS:%=$(FIX_DIR)/pdec_top_registers_%.verdict))
+
 # every check once on a bad input, which it must refuse
 BAD_DIR := $(CHECKS_DIR)/bad
 BAD_CHECKS := $(CHECKS:%=bad-%) bad-flat_budget
@@ -279,6 +302,23 @@ bad-spare_cells:
 	@BAD_KIND=spare_cluster BAD_DB=$(ENGINE_FINAL) BAD_OUT=$(BAD_DIR)/engine_spare_cluster.odb THREADS=$(CHECK_THREADS) \
 	  $(CHECK_PNR) checks/bad_layouts.tcl > $(BAD_DIR)/engine_spare_cluster.log 2>&1
 	@$(call expect_fail,spare_cells,ENGINE_FINAL=$(BAD_DIR)/engine_spare_cluster.odb SPARE_LEVELS=pdec_engine SPARE_DIR=$(BAD_DIR)/spare)
+
+# the engine with a hole of clusters around its middle one, and the top without the clusters beside
+# spine slice 0's configuration register or with their registers clocked early (where FIX_LEVELS
+# holds the top); each must be refused on its own
+bad-spare_fixes:
+	@mkdir -p $(BAD_DIR)
+	@BAD_KIND=spare_hole BAD_DB=$(ENGINE_FINAL) BAD_OUT=$(BAD_DIR)/engine_spare_hole.odb THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) checks/bad_layouts.tcl > $(BAD_DIR)/engine_spare_hole.log 2>&1
+	@$(call expect_fail,spare_fixes,ENGINE_FINAL=$(BAD_DIR)/engine_spare_hole.odb FIX_LEVELS=pdec_engine FIX_DIR=$(BAD_DIR)/spare_hole)
+ifneq ($(filter pdec_top,$(FIX_LEVELS)),)
+	@BAD_KIND=spare_slice BAD_DB=$(TOP_FINAL) BAD_OUT=$(BAD_DIR)/top_spare_slice.odb THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) checks/bad_layouts.tcl > $(BAD_DIR)/top_spare_slice.log 2>&1
+	@$(call expect_fail,spare_fixes,TOP_FINAL=$(BAD_DIR)/top_spare_slice.odb FIX_LEVELS=pdec_top FIX_CORNERS=SS FIX_DIR=$(BAD_DIR)/spare_slice)
+	@BAD_KIND=spare_early_clock BAD_DB=$(TOP_FINAL) BAD_OUT=$(BAD_DIR)/top_spare_early_clock.odb THREADS=$(CHECK_THREADS) \
+	  $(CHECK_PNR) checks/bad_layouts.tcl > $(BAD_DIR)/top_spare_early_clock.log 2>&1
+	@$(call expect_fail,spare_fixes,TOP_FINAL=$(BAD_DIR)/top_spare_early_clock.odb FIX_LEVELS=pdec_top FIX_CORNERS=SS FIX_DIR=$(BAD_DIR)/spare_early_clock)
+endif
 
 # a result output budget tighter than what the top leaves the farthest instance
 bad-flat_budget:

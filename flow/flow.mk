@@ -246,12 +246,14 @@ early: build/$(BLOCK)/4_place.def
 
 # what CI runs: the engine through routing, its floorplan check on the placed and the routed layout
 # (the spare cells held against placement) and once on a routed layout without one spare cluster,
-# which it must refuse, early sign-off, and the top's constraints on its synthesized netlist
+# which it must refuse, the second-nearest cluster of its sites, and on a layout with a hole of
+# clusters, which it must refuse, early sign-off, and the top's constraints on its synthesized netlist
 ci-flow: build/pdec_engine/3_gplace.def build/pdec_engine/6_final.odb build/pdec_top/1_synth.v
 	CHECK_BLOCK=pdec_engine CHECK_DB=build/pdec_engine/3_gplace.odb $(PNR_RUN) flow/check_floorplan.tcl
 	CHECK_BLOCK=pdec_engine CHECK_DB=build/pdec_engine/6_final.odb CHECK_REFERENCE=build/pdec_engine/3_gplace.odb \
 	  $(PNR_RUN) flow/check_floorplan.tcl
 	$(MAKE) --no-print-directory -f checks/checks.mk bad-spare_cells
+	$(MAKE) --no-print-directory -f checks/checks.mk spare_fixes bad-spare_fixes FIX_LEVELS=pdec_engine
 	signoff run signoff/pdec_engine.toml --early build/pdec_engine/3_gplace.def
 	signoff run signoff/pdec_top.toml --early build/pdec_top/1_synth.v
 
