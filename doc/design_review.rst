@@ -112,7 +112,7 @@ Second review
 Spare cells
 -----------
 
-Release 1.2's section on spare cells (plan, floorplan chapter) was read against the requirements and the rest of the plan by a reading with no part in the section. It worked a fix at the far corner of the engine's lane array, a fix in a spine slice beside the keep-out and a fix that needs a register through it, and measured each on the layouts of the section's first version. Every finding was checked, and the section and the layouts were changed as stated.
+Release 1.2's section on spare cells (plan, floorplan chapter) was read against the requirements and the rest of the plan by a reading with no part in the section. It worked a fix at the far corner of the engine's lane array, a fix in a spine slice beside the keep-out and a fix that needs a register through it, and measured each on the layouts of the section's first version. Every finding was checked, and the section and the layouts were changed as stated. P2 and P3 got their test after release 1.2 was released, in the check of what a fix finds, run on the release's layouts; it showed P3's first fix to be faulty, as its row says.
 
 .. list-table::
    :header-rows: 1
@@ -131,13 +131,13 @@ Release 1.2's section on spare cells (plan, floorplan chapter) was read against 
    * - P2
      - The reach covers the nearest cluster alone. A fix that needs two registers, or two of any cell that the kit holds once, finds the second one up to 50 um away in the engine and 51 um at the top. Release 1.1's change, replayed on the spares, would take AO332 cells up to 73 um away.
      - serious
-     - The plan states the limit with these distances, and that a change of release 1.1's size remains an ECO with new cells.
-     - not covered by a test; the distances are the reading's measurement on the first layouts
+     - The plan states the limit: the second-nearest cluster within twice the reach, 60 um, with its distance on release 1.2's layouts (50.0 um in the engine, 51.3 um at the top) and the detour's cost, and that a change of release 1.1's size remains an ECO with new cells.
+     - ``make checks`` and CI (the engine), check spare_fixes, second cluster of every site; bad input: the engine without the six clusters within 50 um of its middle one
    * - P3
      - At the top a spare register hangs on the tap of the nearest engine clock pin, a spine slice's registers on their engine's tap. At the spine's west end 28 of 76 registers of slice 0 have their nearest spare register on tap 3, whose clock comes 43 to 61 ps earlier, so a fix with it can miss setup or hold.
      - serious
-     - The plan says which spare register a fix in slice k takes: one whose clock net descends from ``clk_tap_k``.
-     - not covered by a test
+     - The plan first said that a fix in slice k takes a spare register whose clock net descends from ``clk_tap_k``. The check of what a fix finds showed on release 1.2's layout that such a register stands up to 480 um from a slice register, since a slice's registers stand along the spine, so that rule sent a fix across the die. The plan now chooses by clock arrival: among the spare registers within reach of the register that a fix joins, the one whose clock arrives nearest, at most 40 ps apart (38.3 ps at SS and 34.0 ps at FF at worst on release 1.2's layout).
+     - ``make checks``, check spare_fixes, slice registers at SS and FF; bad inputs: the top without the cluster beside spine slice 0's configuration register, and with that cluster's register clocked from engine 0's tap
    * - P4
      - The section's table of counts and areas held no figures, its cost figures were promised but given nowhere, the avoided region's area was misstated and the top's cell count was 9,000 against 10,897.
      - minor

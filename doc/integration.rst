@@ -259,7 +259,7 @@ capture        0               0 or 1           943 ps      functional mode, ``s
 Spare cells
 -----------
 
-Both levels hold spare cells in the base layers for fixes in metal alone (plan, floorplan chapter, spare cells): 42 clusters in each engine and 89 at the top, every standard-cell site within 30 um of one. A cluster holds one scan flip-flop, two AO22, three inverters, a BUFx4, NAND2, NOR2, AND2, AO21, OA21, two AO32, an AO332 and an OA332, all LVT and of drive 2, and four TIELO cells. The cells are named ``spare_NN_KIND_INDEX`` and found by ``get_cells spare_*``. Their inputs are tied low and their outputs open. The flip-flop is on the clock tree and in a scan chain, with its data input tied. Every spare cell is placed fixed and dont_touch, so a fix lifts dont_touch on the cells that it rewires, as the flow's ECO stage does (``make eco``). At the top a spine slice's fix takes a spare flip-flop whose clock descends from its engine's tap.
+Both levels hold spare cells in the base layers for fixes in metal alone (plan, floorplan chapter, spare cells): 42 clusters in each engine and 89 at the top, every standard-cell site within 30 um of one. A cluster holds one scan flip-flop, two AO22, three inverters, a BUFx4, NAND2, NOR2, AND2, AO21, OA21, two AO32, an AO332 and an OA332, all LVT and of drive 2, and four TIELO cells. The cells are named ``spare_NN_KIND_INDEX`` and found by ``get_cells spare_*``. Their inputs are tied low and their outputs open. The flip-flop is on the clock tree and in a scan chain, with its data input tied. Every spare cell is placed fixed and dont_touch, so a fix lifts dont_touch on the cells that it rewires, as the flow's ECO stage does (``make eco``). At the top a fix takes, among the spare flip-flops within 30 um of the register that it joins, the one whose clock arrives nearest to that register's; for every spine slice register one lies within 40 ps at SS and FF (``make checks``, check spare_fixes, whose report lists it). A fix that needs a second cell of a kind that a cluster holds once finds it within 60 um (50.0 um in the engine, 51.3 um at the top on release 1.2's layouts).
 
 Hand-off files
 --------------

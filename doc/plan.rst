@@ -323,13 +323,13 @@ Every spare is LVT, the faster of the two thresholds that the design uses, and e
 
 A fix reaches a cluster and comes back, so the wire that it can afford sets the distance. At SS the kit's gates drive with 2.6 to 3.05 kOhm (the slope of delay over load at 20 ps input slew, from AO22x2 to AO332x2), and the flow's signal wire has 32 Ohm and 0.173 fF per um. A detour of L um driven with R kOhm then costs about R x 0.173 L + 0.5 x 0.032 x 0.173 L^2 ps (Elmore). Allowing it one gate delay, 40 ps, gives L = 58 to 64 um there and back. Every standard-cell site of a level therefore lies within 30 um of a cluster's centre, counted as Manhattan distance, where the weakest gate's detour costs 42 ps. The clusters stand on a lattice whose rows are 25 um apart, with points every 50 um along a row and every other row shifted by 25 um, so that each site is within 25 um of a point. Each point moves to the nearest place where a cluster fits, up to one pitch away. Sites that the moved lattice leaves beyond reach get a cluster of their own, at the nearest place to the first such site, and a lattice cluster that moved more than 5 um is then dropped wherever every site stays within reach without it. A cluster takes three rows and 4 um of width. Its inputs go to its own tie cells, at most 16 to one, and its outputs are left open.
 
-The reach covers the nearest cluster only. A fix that needs two of a kind that the kit holds once, a second register for example, takes them from the next cluster, which is up to 50 um away in the engine and 51 um at the top. Release 1.1's change, 35 cells that include 8 AO332 and 10 AO32 within 60 x 15 um, would draw on clusters up to 73 um away, so a change of that size remains an ECO with new cells in the base layers.
+The reach covers the nearest cluster only. A fix that needs two of a kind that the kit holds once, a second register for example, takes the second from the next cluster. The check of what a fix finds (``make checks``, check spare_fixes) holds every site's second-nearest cluster within twice the reach, 60 um, and on release 1.2's layouts it stands at most 50.0 um away in the engine and 51.3 um at the top. At 51.3 um the weakest gate's detour costs about 83 ps by the formula above, two gate delays, so a fix that takes a second cell of a kind needs that slack on its path. Release 1.1's change, 35 cells that include 8 AO332 and 10 AO32 within 60 x 15 um, would draw on clusters up to 73 um away, so a change of that size remains an ECO with new cells in the base layers.
 
 Clusters stand only on rows, so they keep out of the memories' halos, whose rows are cut. At the top, the channels between engines carry no rows in release 1.2 (rows narrower than 12 um are dropped), so no cluster and no site stands there. In the engine, the clusters keep out of the crossbar's densest region, (110, 105) to (125, 125) um, the gap between ``u_bank_3`` and ``u_bank_4`` and the band below it. There the cells between the banks' read outputs and the lanes' operand registers stand densest, and the band below the banks reads the highest routing congestion (engine congestion picture, doc/images/engine_congestion.png). At the top, they keep out of (722, 229) to (742, 249) um, where the spine meets the column east of engine 2 and the top's first global route read 411% of capacity. Clusters may stand in the bank pairs' channels, whose soft blockage keeps logic out, because the sites there are otherwise beyond reach and a cluster adds no wire but its ties. A cluster inside a placement region of the top joins that region, and none may straddle a region's edge.
 
-The spare register hangs on the clock tree in the base layers, so that a fix that takes it into use changes no clock net. At the top it hangs on the tap of the nearest engine clock pin, like every register outside the spine slices, while a slice's registers hang on their own engine's tap, and at the spine's west end the taps of engines 0 and 3 differ by 43 to 61 ps. A fix in slice k therefore takes a spare register whose clock net descends from ``clk_tap_k`` (the tree's net names carry the tap). It is in a scan chain, with its scan input from the chain and its scan enable from the scan-enable tree, so that a register taken into use is scanned like every other and the fix rewires no chain. Its data input is tied low.
+The spare register hangs on the clock tree in the base layers, so that a fix that takes it into use changes no clock net. At the top it hangs on the tap of the nearest engine clock pin, like every register outside the spine slices, while a slice's registers hang on their own engine's tap. The tap does not choose the spare register for a fix, because a slice's registers stand along the spine, some of them far from their engine: on release 1.2's layout the nearest spare register on a slice's own tap stands up to 480 um from one of its registers, and 70 to 121 of each slice's 143 registers have another tap's spare register nearest. A fix therefore takes, among the spare registers within reach of the register that it joins, the one whose clock arrives nearest to that register's. The check of what a fix finds measures this for every register of the six spine slices, at SS and at FF, each corner in a timing session of its own with the layout's parasitics, and holds the best difference to 40 ps, the one gate delay that the reach allows a detour. On release 1.2's layout every slice register has a spare register within 30 um, and the best differs by at most 38.3 ps at SS and 34.0 ps at FF; among those within 60 um, by at most 23.4 and 16.3 ps. The check's report lists the best spare register of every slice register. A fix with a spare register within reach can thus lose up to 40 ps to the clock and up to 42 ps to the detour, and one that cannot afford it takes the best one within 60 um and pays the longer wire instead. It is in a scan chain, with its scan input from the chain and its scan enable from the scan-enable tree, so that a register taken into use is scanned like every other and the fix rewires no chain. Its data input is tied low.
 
-The cells are named ``spare_NN_KIND_INDEX``, NN being the cluster's number, the tie cells ``spare_NN_tie_K`` and their nets ``spare_NN_low_K``, so that a fix finds them by query (``get_cells spare_*``). They are placed FIRM. The gates, the tie cells and the tie nets are dont_touch from placement on. The registers become dont_touch in the final routing stage, because the tree builder stops at a sink that may not be touched (ODB-0370), and because the repairs must still be able to buffer their clock, scan-enable and chain nets: with the registers dont_touch from the tree on, twelve of the top's spare registers in the end columns kept clock pins at 141 ps of slew at TT against the limit of 60 ps. The floorplan check holds the kit, the reach, the ties, the keep-outs and that no spare cell moved or changed size after placement.
+The cells are named ``spare_NN_KIND_INDEX``, NN being the cluster's number, the tie cells ``spare_NN_tie_K`` and their nets ``spare_NN_low_K``, so that a fix finds them by query (``get_cells spare_*``). They are placed FIRM. The gates, the tie cells and the tie nets are dont_touch from placement on. The registers become dont_touch in the final routing stage, because the tree builder stops at a sink that may not be touched (ODB-0370), and because the repairs must still be able to buffer their clock, scan-enable and chain nets: with the registers dont_touch from the tree on, twelve of the top's spare registers in the end columns kept clock pins at 141 ps of slew at TT against the limit of 60 ps. The floorplan check holds the kit, the reach, the ties, the keep-outs and that no spare cell moved or changed size after placement, and the check of what a fix finds holds the second-nearest cluster and the spare registers' clock.
 
 The figures come from the floorplan check of release 1.2's layouts (``make checks``, check spare_cells):
 

@@ -180,6 +180,18 @@ Hand-off
 
 In the release clone after release run 4: ``make handoff THREADS=8`` (3 minutes) wrote 34 files into build/handoff (``handoff: 34 files in build/handoff, see build/handoff/MANIFEST.txt``), with flat timing 14's reports, and ``make handoff-compare`` (2 minutes) read the hand-off alone in a fresh timing session of each level, mode and corner, each view written in a session of its own corner: ``handoff_compare: PASS, 24 slacks within 1.0 ps or listed``, every slack equal to the sign-off's to 0.001 ps (top +50.619 ps setup at SS, +23.343 ps hold at FF; engine +37.890 ps and +16.996 ps).
 
+What a fix finds, after the release
+-----------------------------------
+
+The review's findings P2 and P3 (design review, Spare cells) had no test at the release. The own check ``spare_fixes`` (checks/spare_fixes.tcl, commit 58d18f3) was added after it and run at 58d18f3 in the project's home (``make -f checks/checks.mk spare_fixes bad-spare_fixes CHECK_THREADS=4``, 10 s) on the final layouts of both levels, whose databases and SPEF are byte for byte those of release run 4 (sha256 of 6_final.odb of both levels and of the top's 6_final.spef equal to the release clone's). No layout, constraint or flow stage changed.
+
+- Second-nearest cluster, held to twice the reach: ``pdec_engine second cluster: 1766717 sites on 42 clusters, the farthest from its second-nearest cluster 50.0 um at (186.1, 86.0) um ... limit 60.0 um``; ``pdec_top second cluster: 5074913 sites on 89 clusters, the farthest ... 51.3 um at (737.2, 338.4) um``. The review's reading of the first layouts had 50 and 51 um.
+- Spine slice registers of the top: ``858 slice registers, each with a spare register within 30.0 um, the worst best clock difference 38.3 ps ... limit 40.0 ps; within 60.0 um at most 23.4 ps`` at SS, and 34.0 ps and 16.3 ps at FF.
+- The plan's rule for P3, a spare register on the slice's own tap, did not hold up: the nearest spare register on the own tap stands up to 409.2, 297.3, 407.9, 479.7, 255.7 and 310.9 um from a register of slices 0 to 5, and 104, 121, 78, 91, 100 and 70 of each slice's 143 registers have another tap's spare register nearest (the check's report, SS). A slice's registers stand along the spine, some of them far from their engine, so the rule would send a fix across the die. The plan now chooses the spare register by clock arrival within reach, and the review's row says so.
+- Bad inputs, each refused (``BAD spare_fixes: refused the bad input``): the engine without the six clusters within 50 um of its middle one (74.9 um to a second cluster); the top without ``spare_15``, beside spine slice 0's configuration register (35 of 858 registers with no spare register within 30 um); the top with ``spare_15_register_0``'s clock pin on the output of ``clk_tap_0`` (492.6 ps). A missing database fails as "cannot run".
+
+The 40 ps limit is the plan's allowance of one gate delay for a detour, taken over for the clock; the worst slice register's best spare register within reach comes within 1.7 ps of it at SS, and a fix there may lose both allowances. The clock arrival is the mean of early and late from the one extraction of the layout, as the port budgets count it.
+
 Against release 1.1
 -------------------
 
@@ -232,6 +244,6 @@ What failed or went unchecked
 - The hold repair leaves the scan output ports alone; their hold rests on the sign-off (+104.6 ps at FF or more). Why the repair padded those paths beyond its margin was not found. A related reading, not analysed further: read in a session of their own on t15's databases, engine 5's result paths held by +12.3 ps at the least after the clock-tree stage (bit 43, with no hold buffer), under that stage's repair margins of 20 and 25 ps, and by +52.7 ps at the least after global routing, whose second repair round notes in its log that it pads endpoints that meet hold narrowly, with more allowance where skew is on purpose.
 - The flow's hold repair sets its false paths in every mode with ``set_mode``, which changes the current mode, and the mode that each repair round then works in was not analysed.
 - The input ports' hold margins are set from the measured offset between the layout tool's timing and the sign-off's, which varies bit by bit by up to 12 ps.
-- The review's findings P2 and P3 (a fix that needs more than one cluster, the spare register's tap at the top) are written down in the plan and covered by no test.
+- The review's findings P2 and P3 had no test at the release; the check ``spare_fixes`` covers them since 58d18f3, after the release, on its layouts (above). It found P3's first fix, the tap rule, faulty; the plan's new rule is held to 40 ps, which the worst slice register's best spare register within reach meets by 1.7 ps at SS. The release run's ``make checks`` did not run this check, and CI runs only its engine part.
 - No fix was made with the spares beyond the trial above; no spare register was taken into use, and the spare registers are not checked against the RTL beyond the sign-off's ``equiv`` and ``rtl`` (which passed).
 - The open items of release 1.1 that this release did not touch stay open: thin scan-hop budgets, mutant survivors (engine 8, 16, 29 and 95), power and IR drop on memory estimates, sampled DRC windows, one extraction for all corners.
