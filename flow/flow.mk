@@ -238,6 +238,16 @@ port-groups: build/pdec_engine/6_final.odb
 	    $(PNR_RUN) flow/port_groups.tcl > build/pdec_engine/logs/port_groups_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  cat build/pdec_engine/reports/port_groups_$${mode}_$$corner.txt; done; done
 
+# probe: the top's hold repair from its clock-stage database with each mode as the mode of commands,
+# to a margin of PROBE_MARGIN ps; each prints the worst hold of every scene and the cells added
+PROBE_MARGIN ?= 25
+probe-hold-mode: build/pdec_top/5_clock.odb
+	@for mode in func shift; do \
+	  PROBE_MODE=$$mode PROBE_MARGIN=$(PROBE_MARGIN) PROBE_DIR=build/probe_hold_mode/$$mode THREADS=$(THREADS) \
+	    $(PNR_RUN) flow/probe_hold_mode.tcl > build/probe_hold_mode_$$mode.log 2>&1 || exit 1; \
+	  grep '^probe:' build/probe_hold_mode_$$mode.log; \
+	done
+
 check-floorplan: build/$(BLOCK)/4_place.odb
 	CHECK_BLOCK=$(BLOCK) CHECK_DB=$< $(PNR_RUN) flow/check_floorplan.tcl
 
