@@ -192,6 +192,23 @@ The review's findings P2 and P3 (design review, Spare cells) had no test at the 
 
 The 40 ps limit is the plan's allowance of one gate delay for a detour, taken over for the clock; the worst slice register's best spare register within reach comes within 1.7 ps of it at SS, and a fix there may lose both allowances. The clock arrival is the mean of early and late from the one extraction of the layout, as the port budgets count it.
 
+Hold repair and the mode of commands, after the release
+-------------------------------------------------------
+
+The flow's hold repair (flow/hold.tcl) sets and lifts its false paths in every mode with ``set_mode``, and leaves shift as the mode of commands for the repair itself. ``make probe-hold-mode THREADS=4`` at eb41d35 loaded the top's clock-stage database with its four scenes (func and shift at SS and FF) and repaired hold twice, once with func and once with shift as the mode of commands, each in a session of its own, with no false path. The make rebuilt both levels' stages up to the top's clock stage at four threads, since the stage stamps hold the thread count, and the databases came out byte for byte release run 4's (sha256 of the engine's 6_final.odb and the top's 5_clock.odb equal to the release clone's).
+
+=============  ==============================  ==============  ==================================
+Margin         Mode of commands                Cells added     Worst hold after, func / shift,
+                                                               SS and FF (ps)
+=============  ==============================  ==============  ==================================
+25 ps          func                            16              +12.71, +8.00 / +12.71, +8.00
+25 ps          shift                           16              +12.71, +8.00 / +12.71, +8.00
+40 ps          func                            5,283           +38.78, +23.03 / +38.78, +23.03
+40 ps          shift                           5,283           +38.78, +23.03 / +38.78, +23.03
+=============  ==============================  ==============  ==================================
+
+Before the repair the worst hold was +12.73 ps at SS and +8.00 ps at FF in both modes. The repair works on every scene whatever the mode of commands: at 40 ps it lifted the FF scenes, which are not the first scene of either mode, and it reached the same figures from either mode. At 40 ps it stopped at its buffer limit (5,283 buffers). At 25 ps it found 2,252 endpoints under the margin and inserted 16 buffers, and the worst endpoints at FF, scan inputs of the ingress and merger registers at +8.00 ps, did not move; why was not found. The routed layout's sign-off hold at FF is +23.3 ps. The runs at 40 ps ran the same script directly (``PROBE_MARGIN=40``, four threads) on the same database; the make target runs 25 ps unless PROBE_MARGIN says otherwise.
+
 Against release 1.1
 -------------------
 
@@ -242,7 +259,7 @@ What failed or went unchecked
 - The first release run failed ``record`` on the engine, and was stopped before the top (above).
 - The top's margins came out of fifteen layouts, and moved by up to 22 ps between them (setup) and 41.8 to 11.7 ps (port skew). No rule in the flow holds them; the port skew is not fixed at its cause.
 - The hold repair leaves the scan output ports alone; their hold rests on the sign-off (+104.6 ps at FF or more). Why the repair padded those paths beyond its margin was not found. A related reading, not analysed further: read in a session of their own on t15's databases, engine 5's result paths held by +12.3 ps at the least after the clock-tree stage (bit 43, with no hold buffer), under that stage's repair margins of 20 and 25 ps, and by +52.7 ps at the least after global routing, whose second repair round notes in its log that it pads endpoints that meet hold narrowly, with more allowance where skew is on purpose.
-- The flow's hold repair sets its false paths in every mode with ``set_mode``, which changes the current mode, and the mode that each repair round then works in was not analysed.
+- The flow's hold repair sets its false paths in every mode with ``set_mode``, which leaves shift as the mode of commands, and makes that mode's first scene the scene of commands. A probe after the release (``make probe-hold-mode``, flow/probe_hold_mode.tcl, below) showed that the repair does not depend on it. What it did not reach: why the worst hold endpoints of the clock-stage database at FF, scan inputs at +8.0 ps on placement estimates, took no buffer from a repair to 25 ps.
 - The input ports' hold margins are set from the measured offset between the layout tool's timing and the sign-off's, which varies bit by bit by up to 12 ps.
 - The review's findings P2 and P3 had no test at the release; the check ``spare_fixes`` covers them since 58d18f3, after the release, on its layouts (above). It found P3's first fix, the tap rule, faulty; the plan's new rule is held to 40 ps, which the worst slice register's best spare register within reach meets by 1.7 ps at SS. The release run's ``make checks`` did not run this check, and CI runs only its engine part.
 - No fix was made with the spares beyond the trial above; no spare register was taken into use, and the spare registers are not checked against the RTL beyond the sign-off's ``equiv`` and ``rtl`` (which passed).
