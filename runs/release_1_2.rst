@@ -209,6 +209,17 @@ Margin         Mode of commands                Cells added     Worst hold after,
 
 Before the repair the worst hold was +12.73 ps at SS and +8.00 ps at FF in both modes. The repair works on every scene whatever the mode of commands: at 40 ps it lifted the FF scenes, which are not the first scene of either mode, and it reached the same figures from either mode. At 40 ps it stopped at its buffer limit (5,283 buffers). At 25 ps it found 2,252 endpoints under the margin and inserted 16 buffers, and the worst endpoints at FF, scan inputs of the ingress and merger registers at +8.00 ps, did not move; why was not found. The routed layout's sign-off hold at FF is +23.3 ps. The runs at 40 ps ran the same script directly (``PROBE_MARGIN=40``, four threads) on the same database; the make target runs 25 ps unless PROBE_MARGIN says otherwise.
 
+A spare register taken into use, after the release
+--------------------------------------------------
+
+A second trial of the metal-only path took a spare register into use on the release's routed top, following the plan's rule for a spare register (Plan, Floorplan, Spare cells), and was not kept. Its edit list, flow/pdec_top/trial_spare_register.edits (one line, written for the trial), connects the data input of ``spare_65_register_0`` to the net that feeds spine slice 1's ``data_q[39]``: among the spare registers within 30 um of that register, spare_65's clocks nearest to it, 38.3 ps apart at SS, the widest such difference of all slice registers (check spare_fixes). The spare register's output stays on its scan chain alone, so the function does not change, and its clock stays on the tree where it was placed.
+
+- ``make eco BLOCK=pdec_top ECO_START=build/pdec_top/6_final.odb ECO_EDITS=flow/pdec_top/trial_spare_register.edits THREADS=4`` at a3deedc, on release run 4's routed top (sha256 of 6_final.odb equal to the release clone's), took 13 s: "eco: 0 cells added, 0 removed; placed and routed: overflow 0.0 edges 0 violations 0", "eco: 0 wiring faults, 0 router markers".
+- A scratch sign-off configuration, the top's own with the ECO's DEF and ``[frozen] start`` the release's final DEF, ``keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]``, run with ``--only frozen,slack``: ``PASS frozen 6 of 6 items passed`` (cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2) and ``PASS slack 36 of 36 items passed``, with the release's worst slacks unchanged (+50.619 ps setup at SS, +23.343 ps hold at FF).
+- The new path, from engine 1's pin ``res_data[39]``, in the sign-off's timing of the trial: setup at SS +427.1 ps into the spare register against +481.8 ps into ``data_q[39]``, and hold at FF +112.9 ps against +108.3 ps. The spare register costs this path 54.6 ps of setup, its clock difference and the detour to a cluster 6.5 um away.
+
+What the trial did not cover: a register taken into use for a real fix also needs its output wired and, where its neighbour is clock-gated as ``data_q[39]`` is, an enable in front of its data input from the same cluster; neither was tried, and the netlist of the trial was not compared by ``equiv`` or ``rtl``.
+
 Against release 1.1
 -------------------
 
@@ -262,5 +273,5 @@ What failed or went unchecked
 - The flow's hold repair sets its false paths in every mode with ``set_mode``, which leaves shift as the mode of commands, and makes that mode's first scene the scene of commands. A probe after the release (``make probe-hold-mode``, flow/probe_hold_mode.tcl, below) showed that the repair does not depend on it. What it did not reach: why the worst hold endpoints of the clock-stage database at FF, scan inputs at +8.0 ps on placement estimates, took no buffer from a repair to 25 ps.
 - The input ports' hold margins are set from the measured offset between the layout tool's timing and the sign-off's, which varies bit by bit by up to 12 ps.
 - The review's findings P2 and P3 had no test at the release; the check ``spare_fixes`` covers them since 58d18f3, after the release, on its layouts (above). It found P3's first fix, the tap rule, faulty; the plan's new rule is held to 40 ps, which the worst slice register's best spare register within reach meets by 1.7 ps at SS. The release run's ``make checks`` did not run this check, and CI runs only its engine part.
-- No fix was made with the spares beyond the trial above; no spare register was taken into use, and the spare registers are not checked against the RTL beyond the sign-off's ``equiv`` and ``rtl`` (which passed).
+- No fix was made with the spares beyond the two trials above (the second, after the release, took a spare register into use on one data input and left its output unwired), and the spare registers are not checked against the RTL beyond the sign-off's ``equiv`` and ``rtl`` (which passed).
 - The open items of release 1.1 that this release did not touch stay open: thin scan-hop budgets, mutant survivors (engine 8, 16, 29 and 95), power and IR drop on memory estimates, sampled DRC windows, one extraction for all corners.
