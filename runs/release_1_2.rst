@@ -37,7 +37,7 @@ Margins
 
 Release 1.1's two thinnest margins were the top's. Its port-register skew of 46.5 ps at SS was the distance of ``u_ingress.head_llr[7]`` from the mean arrival of all 4,495 top registers: the merger's 2,804 registers on the tap of engine 5 sit behind clock gates and three buffer levels, 392 ps behind their engine pin against 333 ps at the tap of engine 0, and set the mean, so the ingress registers at the west end were early. Its FF hold of +9.2 ps was a scan hop inside the merger between two registers on different clock gates. The flow's hold repair had stopped at its margin of 10 ps, and about 20 other hops stood between 10.1 and 11.0 ps in the flow's view, which sign-off reads about a picosecond lower.
 
-The hold fix went to its cause: register paths are repaired to 20 ps at the top and 25 ps in the engine. Input ports get a margin of their own (flow/hold.tcl), because their hold buffers come out of the input budgets' setup. The port skew was not aimed at by a change of the clock scripts. The new layout's tree put the merger's registers nearer the west end's, and every layout of the attempts below stayed under 42 ps.
+The hold fix went to its cause: register paths are repaired to 20 ps at the top and 25 ps in the engine. Input ports get a margin of their own (flow/hold.tcl), because their hold buffers come out of the input budgets' setup. The port skew was not aimed at by a change of the clock scripts. The new layout's tree put the merger's registers nearer the west end's, and every layout of the attempts below stayed under 42 ps. In release run 4 the register that sets it has moved to the other end of the die: ``port_skew/func/SS/clk`` reads "0.02375 ns (at most 0.04715), u_merger.out_data[54]$_DFF_P_/CLK at 0.9744, mean 0.9982", an output register of the merger at the east end, 23.8 ps ahead of the mean of all top registers (at TT and FF ``out_data[22]``, 19.1 and 16.1 ps). Which registers set the mean in this layout was not measured again, and no step of the flow places the port registers' arrival at it.
 
 The top was judged by the sign-off's timing group after each attempt (``signoff run signoff/pdec_top.toml --only timing``, runs t1 to t16 in build/signoff, not kept). Figures are the worst at SS for setup and port skew and at FF for hold.
 
@@ -190,6 +190,8 @@ The review's findings P2 and P3 (design review, Spare cells) had no test at the 
 - The plan's rule for P3, a spare register on the slice's own tap, did not hold up: the nearest spare register on the own tap stands up to 409.2, 297.3, 407.9, 479.7, 255.7 and 310.9 um from a register of slices 0 to 5, and 104, 121, 78, 91, 100 and 70 of each slice's 143 registers have another tap's spare register nearest (the check's report, SS). A slice's registers stand along the spine, some of them far from their engine, so the rule would send a fix across the die. The plan now chooses the spare register by clock arrival within reach, and the review's row says so.
 - Bad inputs, each refused (``BAD spare_fixes: refused the bad input``): the engine without the six clusters within 50 um of its middle one (74.9 um to a second cluster); the top without ``spare_15``, beside spine slice 0's configuration register (35 of 858 registers with no spare register within 30 um); the top with ``spare_15_register_0``'s clock pin on the output of ``clk_tap_0`` (492.6 ps). A missing database fails as "cannot run".
 
+The whole suite then ran at 9fd3733 in the project's home on the same layouts (``make -f checks/checks.mk checks CHECK_THREADS=4``, 42 min 22 s): ``checks: 10 passed, 0 failed``, every figure of the nine earlier checks equal to release run 4's (flat timing: path slack +122.0 ps setup and +70.4 ps hold, budget slack +61.5 ps late and +47.3 ps early).
+
 The 40 ps limit is the plan's allowance of one gate delay for a detour, taken over for the clock; the worst slice register's best spare register within reach comes within 1.7 ps of it at SS, and a fix there may lose both allowances. The clock arrival is the mean of early and late from the one extraction of the layout, as the port budgets count it.
 
 Hold repair and the mode of commands, after the release
@@ -272,6 +274,6 @@ What failed or went unchecked
 - The hold repair leaves the scan output ports alone; their hold rests on the sign-off (+104.6 ps at FF or more). Why the repair padded those paths beyond its margin was not found. A related reading, not analysed further: read in a session of their own on t15's databases, engine 5's result paths held by +12.3 ps at the least after the clock-tree stage (bit 43, with no hold buffer), under that stage's repair margins of 20 and 25 ps, and by +52.7 ps at the least after global routing, whose second repair round notes in its log that it pads endpoints that meet hold narrowly, with more allowance where skew is on purpose.
 - The flow's hold repair sets its false paths in every mode with ``set_mode``, which leaves shift as the mode of commands, and makes that mode's first scene the scene of commands. A probe after the release (``make probe-hold-mode``, flow/probe_hold_mode.tcl, below) showed that the repair does not depend on it. What it did not reach: why the worst hold endpoints of the clock-stage database at FF, scan inputs at +8.0 ps on placement estimates, took no buffer from a repair to 25 ps.
 - The input ports' hold margins are set from the measured offset between the layout tool's timing and the sign-off's, which varies bit by bit by up to 12 ps.
-- The review's findings P2 and P3 had no test at the release; the check ``spare_fixes`` covers them since 58d18f3, after the release, on its layouts (above). It found P3's first fix, the tap rule, faulty; the plan's new rule is held to 40 ps, which the worst slice register's best spare register within reach meets by 1.7 ps at SS. The release run's ``make checks`` did not run this check, and CI runs only its engine part.
+- The review's findings P2 and P3 had no test at the release; the check ``spare_fixes`` covers them since 58d18f3, after the release, on its layouts (above). It found P3's first fix, the tap rule, faulty; the plan's new rule is held to 40 ps, which the worst slice register's best spare register within reach meets by 1.7 ps at SS. The release run's ``make checks`` did not run this check; the suite of ten passed at 9fd3733 on the release's layouts, and CI runs only the check's engine part.
 - No fix was made with the spares beyond the two trials above (the second, after the release, took a spare register into use on one data input and left its output unwired), and the spare registers are not checked against the RTL beyond the sign-off's ``equiv`` and ``rtl`` (which passed).
 - The open items of release 1.1 that this release did not touch stay open: thin scan-hop budgets, mutant survivors (engine 8, 16, 29 and 95), power and IR drop on memory estimates, sampled DRC windows, one extraction for all corners.
