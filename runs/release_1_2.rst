@@ -216,7 +216,7 @@ A spare register taken into use, after the release
 
 A second trial of the metal-only path took a spare register into use on the release's routed top, following the plan's rule for a spare register (Plan, Floorplan, Spare cells), and was not kept. Its edit list, flow/pdec_top/trial_spare_register.edits (one line, written for the trial), connects the data input of ``spare_65_register_0`` to the net that feeds spine slice 1's ``data_q[39]``: among the spare registers within 30 um of that register, spare_65's clocks nearest to it, 38.3 ps apart at SS, the widest such difference of all slice registers (check spare_fixes). The spare register's output stays on its scan chain alone, so the function does not change, and its clock stays on the tree where it was placed.
 
-- ``make eco BLOCK=pdec_top ECO_START=build/pdec_top/6_final.odb ECO_EDITS=flow/pdec_top/trial_spare_register.edits THREADS=4`` at a3deedc, on release run 4's routed top (sha256 of 6_final.odb equal to the release clone's), took 13 s: "eco: 0 cells added, 0 removed; placed and routed: overflow 0.0 edges 0 violations 0", "eco: 0 wiring faults, 0 router markers".
+- ``make eco BLOCK=pdec_top ECO_START=build/pdec_top/6_final.odb ECO_EDITS=flow/pdec_top/trial_spare_register.edits THREADS=4`` at a3deedc with the edit list as 9fd3733 commits it, on release run 4's routed top (sha256 of 6_final.odb equal to the release clone's), took 13 s: "eco: 0 cells added, 0 removed; placed and routed: overflow 0.0 edges 0 violations 0", "eco: 0 wiring faults, 0 router markers".
 - A scratch sign-off configuration, the top's own with the ECO's DEF and ``[frozen] start`` the release's final DEF, ``keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]``, run with ``--only frozen,slack``: ``PASS frozen 6 of 6 items passed`` (cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2) and ``PASS slack 36 of 36 items passed``, with the release's worst slacks unchanged (+50.619 ps setup at SS, +23.343 ps hold at FF).
 - The new path, from engine 1's pin ``res_data[39]``, in the sign-off's timing of the trial: setup at SS +427.1 ps into the spare register against +481.8 ps into ``data_q[39]``, and hold at FF +112.9 ps against +108.3 ps. The spare register costs this path 54.6 ps of setup, its clock difference and the detour to a cluster 6.5 um away.
 
