@@ -69,7 +69,7 @@
       "+test=random_mix +seed=7",
       "+test=tables +seed=9",
       "+test=list +seed=8",
-      "+test=hold_out +test_mode=1"
+      "+test=hold_out +test_mode=1 +sweep=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

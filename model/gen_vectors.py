@@ -40,6 +40,9 @@ BURST_GAP = 2000
 # value sits in the middle of that window.
 TRACE_OFFSET = 2212
 
+# reset sweep: rounds of one pulse each, at one more cycle in each round
+SWEEP_ROUNDS = 20
+
 # (engine, context) of the first N = 512 burst: the position, chunk and kind of slot
 # that its candidate must expose, and its K, for pointer faults that need one place
 EXPOSURE_TARGETS = {(3, 1): (3, 8, "odd", 164), (4, 0): (5, 2, "moved", 164),
@@ -92,14 +95,17 @@ class Stream:
             beats.append(Beat(llr=packed, frozen=flags, tag=tag))
         return beats
 
-    def candidate(self, size, k_total, tag, rnti=0, snr=HIGH_SNR, idle=0, noise=False):
+    def candidate(self, size, k_total, tag, rnti=0, snr=HIGH_SNR, idle=0, noise=False, noiseless=False):
         frozen = pdec_code.pw_frozen(size, k_total)
         if noise:
             llr = pdec_code.noise_llrs(size, self.rng)
         else:
             payload = [int(bit) for bit in self.rng.integers(0, 2, k_total - 24)]
             x_bits = pdec_code.encode(payload, rnti, frozen)
-            llr = pdec_code.awgn_llrs(x_bits, snr + 10 * np.log10(k_total / size), self.rng)
+            if noiseless:
+                llr = pdec_code.noiseless_llrs(x_bits)
+            else:
+                llr = pdec_code.awgn_llrs(x_bits, snr + 10 * np.log10(k_total / size), self.rng)
         beats = self.candidate_beats(llr, frozen, tag)
         self.push(beats, idle)
         return self.candidate_count() - 1
@@ -634,6 +640,27 @@ def case_reset_mid():
     return stream
 
 
+# Rounds for the test-mode bench run's sweep of one-cycle reset pulses: six candidates that the
+# pulse cuts, one for each engine, then six checked ones after the pulse, with the configuration
+# written again since the pulse clears it. The bench sends each round from an idle decoder, so the
+# candidates of a group go to engines 0 to 5, context 0.
+def case_reset_sweep():
+    stream = Stream("reset_sweep", 112)
+    rnti = rntis(stream.rng, 1)[0]
+    tag = 0
+    for _ in range(SWEEP_ROUNDS):
+        stream.config([entry_write(0, rnti), et_write(0)])
+        for _ in range(6):
+            stream.candidate(128, 100, tag, rnti, noiseless=True)
+            tag += 1
+        stream.config([entry_write(0, rnti), et_write(0)])
+        for _ in range(6):
+            index = stream.candidate(128, 40, tag, rnti)
+            stream.outcome(index, "crc_ok", 1)
+            tag += 1
+    return stream
+
+
 def case_hold_out():
     stream = Stream("hold_out", 106)
     first, second = rntis(stream.rng, 2)
@@ -976,6 +1003,9 @@ CASES = [
     ("tables", case_tables, "four rounds of candidates that fill the contexts, a "
                             "configuration packet before each, so both tables are in use and "
                             "every result depends on its own table"),
+    ("reset_sweep", case_reset_sweep, "20 rounds: six candidates of N = 128, K = 100, noiseless, "
+                                      "cut by the test-mode bench run's reset pulse, then six of "
+                                      "N = 128, K = 40 after the configuration"),
     ("list", case_list, "a traceback end that meets a survivor write, bursts that put the "
                         "passing path at every list position in every context, N = 512 "
                         "bursts at low SNR and with a faded start, early termination on"),

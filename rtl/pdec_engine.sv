@@ -426,9 +426,10 @@ module pdec_engine
       checks_armed <= 1'b1;
   end
 
-  // an information decision is written back exactly six cycles after its issue, unless a reset came
-  // between, and no other write-back of an information decision exists
-  info_update_after_six : assert property (@(posedge clk) disable iff (reset_ctrl || !checks_armed) ($past(iss_info, 6) && !$past(reset_ctrl, 1) && !$past(reset_ctrl, 2) && !$past(reset_ctrl, 3) && !$past(reset_ctrl, 4) && !$past(reset_ctrl, 5)) |-> (upd_info && upd_ctx == $past(iss_ctx, 6)));
+  // an information decision is written back exactly six cycles after its issue, unless a reset is
+  // sampled on one of the edges from the one that samples the issue on, and no other write-back of
+  // an information decision exists
+  info_update_after_six : assert property (@(posedge clk) disable iff (reset_ctrl || !checks_armed) ($past(iss_info, 6) && !$past(reset_ctrl, 1) && !$past(reset_ctrl, 2) && !$past(reset_ctrl, 3) && !$past(reset_ctrl, 4) && !$past(reset_ctrl, 5) && !$past(reset_ctrl, 6)) |-> (upd_info && upd_ctx == $past(iss_ctx, 6)));
   info_update_has_issue : assert property (@(posedge clk) disable iff (reset_ctrl || !checks_armed) upd_info |-> $past(iss_info, 6));
 
 endmodule

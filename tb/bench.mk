@@ -19,7 +19,7 @@ BENCH_ARGS_early_term = +test=early_term +seed=6
 BENCH_ARGS_random_mix = +test=random_mix +seed=7
 BENCH_ARGS_tables = +test=tables +seed=9
 BENCH_ARGS_list = +test=list +seed=8
-BENCH_ARGS_hold_scan = +test=hold_out +test_mode=1
+BENCH_ARGS_hold_scan = +test=hold_out +test_mode=1 +sweep=reset_sweep
 
 .PHONY: bench bench-build bench-run
 

@@ -47,6 +47,18 @@ module pdec_tb;
   localparam int RESEND_SHIFT = 6;
   localparam int RESEND_BEATS = 64;
 
+  // test-mode reset sweep (+sweep=<case>): rounds from an idle decoder, each of six
+  // candidates, which go to engines 0 to 5, a one-cycle reset pulse that cuts them,
+  // and six checked candidates. The pulse's edge is sweep_edge + round edges after
+  // the edge that took the first candidate's last beat (+sweep_edge, 183 unless
+  // given), so that it falls 16 cycles earlier in each next candidate's decode;
+  // every edge from SWEEP_FIRST to SWEEP_LAST after some candidate's last beat must
+  // be met, which the bench checks.
+  localparam int SWEEP_ROUNDS = 20;
+  localparam int SWEEP_GROUP = 6;
+  localparam int SWEEP_FIRST = 120;
+  localparam int SWEEP_LAST = 200;
+
   typedef enum int {
     READY_RANDOM,
     READY_ALWAYS,
@@ -121,6 +133,8 @@ module pdec_tb;
   ready_mode_t ready_mode = READY_RANDOM;
   bit measure_window = 1'b0;
   bit resend_burst = 1'b0;
+  string sweep_name = "";
+  int sweep_edge = 183;
 
   // vectors
   logic [87:0] beat_memory [BEAT_DEPTH];
@@ -259,6 +273,8 @@ module pdec_tb;
     void'($value$plusargs("stall_limit=%d", stall_limit));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("hold_quiet=%d", hold_quiet));
+    void'($value$plusargs("sweep=%s", sweep_name));
+    void'($value$plusargs("sweep_edge=%d", sweep_edge));
 
     // scan capture runs the functional logic with the reset stages bypassed
     if ($value$plusargs("test_mode=%d", test_mode_value))
@@ -288,7 +304,7 @@ module pdec_tb;
       in_flight[tag] = -1;
   endtask
 
-  task automatic load_vectors();
+  task automatic load_vectors(input string name);
     string beat_file;
     string word_file;
     bit packet_open;
@@ -301,8 +317,10 @@ module pdec_tb;
     logic [87:0] fields;
     logic [67:0] word;
 
-    beat_file = {case_dir, "/", test_name, ".in.hex"};
-    word_file = {case_dir, "/", test_name, ".out.hex"};
+    beat_file = {case_dir, "/", name, ".in.hex"};
+    word_file = {case_dir, "/", name, ".out.hex"};
+    beat_count = 0;
+    word_count = 0;
 
     // all ones marks an unused entry, because real lines have zero reserved bits
     foreach (beat_memory[index])
@@ -423,7 +441,7 @@ module pdec_tb;
     end
 
     $display("bench: %s, %0d beats, %0d candidates, %0d result packets, seed %0d",
-             test_name, beat_count, candidate_count, packet_count, seed);
+             name, beat_count, candidate_count, packet_count, seed);
   endtask
 
   // result word check
@@ -786,6 +804,70 @@ module pdec_tb;
     hold_released = 1'b1;
   endtask
 
+  // one-cycle reset pulses in test mode swept over the decode of a candidate, each followed
+  // by checked candidates; every assertion of the design stays on
+  task automatic reset_sweep();
+    int next_beat;
+    int candidate;
+    int wait_cycles;
+    int first_taken;
+    int taken [SWEEP_GROUP];
+    int offset;
+    bit met [SWEEP_LAST + 1];
+
+    if (!test_mode)
+      fail("the reset sweep needs +test_mode=1");
+    load_vectors(sweep_name);
+    if (candidate_count != 2 * SWEEP_GROUP * SWEEP_ROUNDS)
+      fail($sformatf("%s has %0d candidates, the sweep needs %0d", sweep_name, candidate_count,
+                     2 * SWEEP_GROUP * SWEEP_ROUNDS));
+    foreach (met[edge_number])
+      met[edge_number] = 1'b0;
+
+    next_beat = 0;
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      // the configuration packet and the candidates to cut, each last beat's edge noted
+      for (int index = 0; index < SWEEP_GROUP; index++) begin
+        candidate = 2 * SWEEP_GROUP * round + index;
+        for (; next_beat < candidate_first[candidate] + candidate_beats[candidate]; next_beat++)
+          present_beat(next_beat, wait_cycles);
+        taken[index] = cycle_count;
+      end
+
+      // pulse_reset lowers rst_n for the next edge
+      first_taken = taken[0];
+      if (cycle_count >= first_taken + sweep_edge + round)
+        fail($sformatf("sweep round %0d: the candidates took until edge %0d", round, cycle_count - first_taken));
+      idle_for(first_taken + sweep_edge + round - 1 - cycle_count);
+      for (int index = 0; index < SWEEP_GROUP; index++) begin
+        offset = cycle_count + 1 - taken[index];
+        if (offset <= SWEEP_LAST)
+          met[offset] = 1'b1;
+      end
+      pulse_reset();
+
+      // the configuration again and the checked candidates, whose results must all arrive
+      candidate = 2 * SWEEP_GROUP * round + 2 * SWEEP_GROUP - 1;
+      for (; next_beat < candidate_first[candidate] + candidate_beats[candidate]; next_beat++)
+        present_beat(next_beat, wait_cycles);
+      while (in_flight_count > 0) begin
+        waiting = 1'b1;
+        cycle();
+      end
+      repeat (PULSE_QUIET) begin
+        cycle();
+        if (out_valid)
+          fail($sformatf("result word %h offered after the results of sweep round %0d", out_data, round));
+      end
+    end
+
+    for (int edge_number = SWEEP_FIRST; edge_number <= SWEEP_LAST; edge_number++)
+      if (!met[edge_number])
+        fail($sformatf("the reset sweep met no candidate %0d edges after its last beat", edge_number));
+    $display("bench: reset sweep %s, %0d pulses, each edge %0d to %0d after a cut candidate's last beat met, %0d candidates checked after the pulses",
+             sweep_name, SWEEP_ROUNDS, SWEEP_FIRST, SWEEP_LAST, SWEEP_GROUP * SWEEP_ROUNDS);
+  endtask
+
   task automatic finish_run();
     int window_cycles;
     int window_figure;
@@ -802,6 +884,8 @@ module pdec_tb;
       fail($sformatf("result word %h offered after every expected result arrived", out_data));
     if (pulse_pending)
       fail("the vectors leave no place for the test-mode reset pulse");
+    if (sweep_name != "")
+      reset_sweep();
 
     $display("bench: %0d beats sent, %0d results checked, %0d dropped by %0d resets, %0d cycles",
              beats_sent, results_received, results_dropped, resets_applied - 1, cycle_count);
@@ -831,7 +915,7 @@ module pdec_tb;
   initial begin
     $assertoff;
     setup();
-    load_vectors();
+    load_vectors(test_name);
     apply_reset();
     $asserton;
     send_beats();
