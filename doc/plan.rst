@@ -210,7 +210,7 @@ decision   0                  1                            leaf registers; metri
 combine    partial sums       2 per chunk pair             two partial-sum words, one written
 =========  =================  ===========================  ======================================
 
-B1 and B2 of one word issue in consecutive cycles. The words of one node's f or g are independent and may issue back to back. Any other operation of a context waits until the previous operation of that context has written back: 4 cycles after its issue for internal operations and frozen leaves, 7 for information leaves. A bank or partial-sum read cannot issue in a cycle in which an earlier operation writes that memory. Among ready contexts, priority rotates by one context every cycle. The plan first gave priority to the context that had started decoding first, which starved the youngest context and measured 2,058 cycles per candidate in the workload run, against 1,914 with the rotation.
+B1 and B2 of one word issue in consecutive cycles. The words of one node's f or g are independent and may issue back to back. Any other operation of a context waits until the previous operation of that context has written back: 4 cycles after its issue for internal operations and frozen leaves, 7 for information leaves. A bank or partial-sum read cannot issue in a cycle in which an earlier operation writes that memory. Among ready contexts, priority rotates by one context every cycle. The plan first gave priority to the context that had started decoding first, which starved the youngest context: on 72 candidates of N = 512 with K drawn from 40 to 164 it measured 2,058 cycles per candidate, against 1,914 with the rotation.
 
 Throughput
 ~~~~~~~~~~
@@ -225,7 +225,7 @@ The schedule model (``make model``) issues every operation of one engine cycle b
                                                      lanes give only four outputs per issue
 ===========  ==================  ==================  ======================================
 
-Four lanes miss the 2,000-cycle goal, so ``LANES`` stays at 8 although the engine is larger than its estimate (see Size). The workload run of the testbench measures 1,914 cycles per candidate at the top with all six engines loaded.
+Four lanes miss the 2,000-cycle goal, so ``LANES`` stays at 8 although the engine is larger than its estimate (see Size). The goal is judged at its worst legal case, K = 164. The testbench's workload run sends 144 candidates of N = 512 and K = 164, with the frozen set of largest polarization weight, back to back, and measures from the 24th result, once the bench has seen every context's first load return, to the 120th, four more loads of each context later, with every context loaded throughout: 1,969 cycles per candidate per engine at the top (release 1.3's release run).
 
 End of a candidate
 ~~~~~~~~~~~~~~~~~~

@@ -40,6 +40,10 @@ BURST_GAP = 2000
 # value sits in the middle of that window.
 TRACE_OFFSET = 2212
 
+# workload case: candidates of N = 512 and K = 164; the testbench's throughput window runs from the
+# 24th to the 120th result, and 24 more keep every context loaded to its end
+WORKLOAD_CANDIDATES = 144
+
 # reset sweep: rounds of one pulse each, at one more cycle in each round
 SWEEP_ROUNDS = 20
 
@@ -480,14 +484,16 @@ def case_smoke():
     return stream
 
 
+# the throughput goal's worst legal case: K = 164, the largest, with the frozen set of largest
+# polarization weight, back to back, so that every context stays loaded
 def case_workload():
     stream = Stream("workload", 102)
     first, second = rntis(stream.rng, 2)
     stream.config([entry_write(0, first), entry_write(1, second), et_write(1)])
-    for tag in range(72):
-        k_total = int(stream.rng.integers(40, 165))
+    for tag in range(WORKLOAD_CANDIDATES):
         rnti = first if tag % 3 else second
-        stream.candidate(512, k_total, tag, rnti)
+        index = stream.candidate(512, 164, tag, rnti)
+        stream.outcome(index, "crc_ok", 1)
     return stream
 
 
@@ -982,8 +988,8 @@ def case_list():
 
 CASES = [
     ("smoke", case_smoke, "six candidates of every N at high SNR, one RNTI"),
-    ("workload", case_workload, "72 candidates of N = 512 without idle cycles, tags 0 to 71, "
-                                "for the throughput measurement"),
+    ("workload", case_workload, "144 candidates of N = 512 and K = 164 without idle cycles, "
+                                "tags 0 to 143, for the throughput measurement"),
     ("mixed_n", case_mixed_n, "N = 128, 256 and 512, each after the result of the one before "
                               "has left, so that each goes to engine 0, context 0, then a burst "
                               "of 12"),

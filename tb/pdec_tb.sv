@@ -13,12 +13,13 @@ module pdec_tb;
   localparam int RESET_ENTRY = 8;
   localparam int READY_AFTER_RELEASE = 10;
 
-  // the workload figure is taken between the 24th and the 48th result. The first
-  // 24 results drain the first load of all 24 contexts, and once the 48th result
-  // has left, the last candidate is loaded and the engines start to empty, so
-  // every context is busy throughout the window.
+  // the workload figure is taken between the 24th and the 120th result, four more
+  // loads of each context. The first 24 results drain the first load of all 24
+  // contexts, which the bench checks by tag, and once the 120th result has left,
+  // the last of the workload's 144 candidates is loaded and the engines start to
+  // empty, so every context is busy throughout the window.
   localparam int WINDOW_FIRST = 24;
-  localparam int WINDOW_LAST = 48;
+  localparam int WINDOW_LAST = 120;
   localparam int WINDOW_RESULTS = WINDOW_LAST - WINDOW_FIRST;
   localparam int ENGINES = 6;
   localparam int CYCLES_GOAL = 2000;
@@ -483,8 +484,13 @@ module pdec_tb;
       receive_index = 0;
       receive_packet = -1;
       results_received = results_received + 1;
-      if (results_received == WINDOW_FIRST)
+      if (results_received == WINDOW_FIRST && measure_window) begin
         window_start = cycle_count;
+        for (int index = 0; index < SLOTS; index++)
+          if (in_flight[int'(beat_memory[candidate_first[index]][63:56])] >= 0)
+            fail($sformatf("the throughput window starts at result %0d, before candidate %0d of the first load has returned",
+                           WINDOW_FIRST, index));
+      end
       if (results_received == WINDOW_LAST)
         window_end = cycle_count;
     end
