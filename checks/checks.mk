@@ -243,7 +243,7 @@ spare_fixes:
 
 # every check once on a bad input, which it must refuse
 BAD_DIR := $(CHECKS_DIR)/bad
-BAD_CHECKS := $(CHECKS:%=bad-%) bad-flat_budget
+BAD_CHECKS := $(CHECKS:%=bad-%) bad-flat_budget bad-flat_unconnected
 expect_fail = $(MAKE) --no-print-directory -f checks/checks.mk $(1) $(2) && \
   { echo "BAD $(1): passed on a bad input"; exit 1; } || echo "BAD $(1): refused the bad input"
 
@@ -325,3 +325,9 @@ bad-flat_budget:
 	@python3 checks/scratch_copy.py constraints/pdec_engine_func.sdc $(BAD_DIR)/sdc "-max 645 \$$result" "-max 300 \$$result"
 	@cp constraints/pdec_engine_shift.sdc $(BAD_DIR)/sdc/
 	@$(call expect_fail,flat_timing,FLAT_ENGINE_SDC_DIR=$(BAD_DIR)/sdc FLAT_DIR=$(BAD_DIR)/flat_budget)
+
+# the top's netlist with engine 3's result credit pin left unconnected, so that a port group has no path
+bad-flat_unconnected:
+	@mkdir -p $(BAD_DIR)
+	@python3 checks/bad_inputs.py disconnected_pin $(FLAT_TOP_NETLIST) $(BAD_DIR)/top_disconnected_pin.v
+	@$(call expect_fail,flat_timing,FLAT_TOP_NETLIST=$(BAD_DIR)/top_disconnected_pin.v FLAT_DIR=$(BAD_DIR)/flat_unconnected)

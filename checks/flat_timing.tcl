@@ -350,6 +350,9 @@ set worst_budget_early 1e9
 set worst_place ""
 set instance_worst {}
 set instance_budget {}
+# port groups without a path and ports without a budget slack: each is a part that the check
+# cannot time, such as an engine pin that lost its connection, and fails it by name
+set untimed {}
 proc figure {value} {
   expr {$value eq "" ? "-" : [format %.1f $value]}
 }
@@ -359,6 +362,11 @@ foreach corner $corners {
       set pins [get_pins [lmap port $ports {string cat $engine/ $port}]]
       set setup [worst_through $pins max $corner]
       set hold [worst_through $pins min $corner]
+      foreach {slack kind} [list $setup setup $hold hold] {
+        if {$slack eq ""} {
+          lappend untimed "$corner $engine $group: no $kind path"
+        }
+      }
 
       # budget slacks: the least over the group's ports, and the most outside use
       set budget {}
@@ -368,7 +376,10 @@ foreach corner $corners {
           close $report
           verdict FAIL "cannot run: $slacks"
         }
-        if {$slacks eq ""} continue
+        if {$slacks eq ""} {
+          lappend untimed "$corner $engine/$port: no budget slack"
+          continue
+        }
         if {$budget eq ""} {
           set budget $slacks
         } else {
@@ -447,11 +458,17 @@ puts $report "top ports: reported only; their budgets count from the flat mean a
 puts $report "instance worst path slack at a port: [join [lmap {engine slack} $instance_worst {format {%s %.1f} $engine $slack}] {, }]"
 puts $report "instance worst budget slack: [join [lmap {engine slack} $instance_budget {format {%s %.1f} $engine $slack}] {, }]"
 puts $report "budget slack: the engine constraint set's budget less the time used outside the engine, counted from the instance's mean clock arrival; inputs at the engine's first cell, outputs at its last, so the engine's own wire to that cell counts as outside use"
+foreach item $untimed {
+  puts $report "cannot be timed: $item"
+}
 close $report
 
 set basis [expr {$with_parasitics ? "with SPEF" : "no parasitics, ideal clock"}]
 set figure [format "port path slack setup %.1f ps, hold %.1f ps, budget slack late %.1f ps, early %.1f ps, 6 instances at SS and FF, %s" \
   $worst_setup $worst_hold $worst_budget_late $worst_budget_early $basis]
+if {[llength $untimed]} {
+  verdict FAIL "$figure; [llength $untimed] parts cannot be timed: [join [lrange $untimed 0 4] {, }][expr {[llength $untimed] > 5 ? ", ..." : ""}]"
+}
 if {[llength $worst_place]} {
   verdict FAIL "$figure; [llength $worst_place] negative, such as [lindex $worst_place 0]"
 }
