@@ -60,7 +60,7 @@ A malformed packet is still taken in full at the ingress. Its beats after the 64
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
-A configuration packet has ``in_cfg`` = 1 on every beat. Each beat writes one register, with the address in ``in_llr[3:0]``. ``in_frozen`` and ``in_tag`` are not used, and a change of ``in_tag`` within a configuration packet is not an error.
+A configuration packet has ``in_cfg`` = 1 on every beat. Each beat writes one register, with the address in ``in_llr[3:0]``. ``in_frozen``, ``in_tag`` and the bits of ``in_llr`` outside the fields of the table are not used, and a change of ``in_tag`` within a configuration packet is not an error.
 
 =========  ================  ========================================================
 Address    Register          Beat fields
@@ -80,7 +80,7 @@ Ingress flow control
 ``in_ready`` falls when the ingress buffer holds two beats. Within a packet the decoder takes beats as fast as they come. It holds the first beat of a packet in these cases:
 
 - a candidate packet while all 24 engine contexts are busy,
-- a configuration packet while any context still decodes with the configuration that the packet would overwrite (the configuration that was in force before the last configuration packet).
+- a configuration packet while any context still decodes with the configuration that the packet would overwrite (the configuration that was in force before the last configuration packet that took effect).
 
 A context is busy from the first beat of its candidate until the last word of its result packet has left the engine.
 
@@ -96,7 +96,7 @@ Bits       Field            Value
 9:8        n                0 for N = 128, 1 for 256, 2 for 512, 3 for a malformed packet
 17:10      k                K, or 0 for a malformed packet
 18         crc_ok           the chosen path passed the CRC with an enabled RNTI entry
-21:19      entry            lowest RNTI entry that matched, 0 unless crc_ok
+21:19      entry            lowest RNTI entry in the chosen path's mask, 0 unless crc_ok
 22         early_term       decoding stopped because every path had failed the CRC
 23         malformed        the packet was malformed
 25:24      words            payload words that follow (0 to 3)
@@ -125,7 +125,7 @@ Result order
 
 Result packets never interleave on ``out_data``. Each engine returns its results in the order in which it finished decoding them. The order of results across engines is free: a candidate accepted later can return first. The demodulator matches results by tag and must not reuse a tag while a candidate with that tag is in flight. The decoder does not check tags for reuse.
 
-When several engines have a packet ready, the merger serves them in round-robin order by packet. A held ``out_ready`` stops the merger, and then each engine, once its result buffer is full, without losing a result.
+When several engines have a packet ready, the merger serves them in round-robin order by packet. The merger chooses the next packet when it takes the packet's first word, which can be one word ahead of ``out_data``, among the engines that have a word then. A held ``out_ready`` stops the merger, and then each engine, once its result buffer is full, without losing a result.
 
 Reset
 -----
@@ -141,7 +141,7 @@ every control flip-flop in reset       edge 7, the same edge as the handshake ou
 ``in_ready`` rises after release       edge 7, when every engine has left reset
 =====================================  =====================================================
 
-``rst_n`` must stay low for at least 4 cycles of ``clk``. One sampled low edge already resets every control flip-flop for one cycle, so the 4 cycles are a margin for the synchroniser. The decoder is then in reset for at least one cycle, which clears every pipeline, handshake and context. A shorter pulse may be missed or taken. Reset drops every candidate in flight and every result not yet taken, and restores the configuration of the Configuration packet section. A beat taken on the last edge before ``in_ready`` falls is dropped.
+``rst_n`` must stay low for at least 4 cycles of ``clk``. One sampled low edge already resets every control flip-flop for one cycle, so the 4 cycles are a margin for the synchroniser. The decoder is then in reset for at least one cycle, which clears every pipeline, handshake and context. A shorter pulse may be missed or taken. Reset drops every candidate in flight and every result not yet taken, and restores the configuration of the Configuration packet section. A result packet that a reset cuts never gets its remaining words, so a receiver that keeps running through the decoder's reset discards a packet that it has started. A beat taken on the last edge before ``in_ready`` falls is dropped.
 
 After ``rst_n`` rises, ``in_ready`` rises on edge 7 as the table gives, and the first beat taken then starts a packet. Data registers next to a valid bit have no reset. A result word offered before the reset is never offered again. Because no port transfers while the logic behind it is in reset, a neighbour that keeps running sees only ``in_ready`` and ``out_valid`` low.
 

@@ -225,6 +225,8 @@ The schedule model (``make model``) issues every operation of one engine cycle b
                                                      lanes give only four outputs per issue
 ===========  ==================  ==================  ======================================
 
+The figures hold for any frozen set of that K.
+
 Four lanes miss the 2,000-cycle goal, so ``LANES`` stays at 8 although the engine is larger than its estimate (see Size). The goal is judged at its worst legal case, K = 164. The testbench's workload run sends 144 candidates of N = 512 and K = 164, with the frozen set of largest polarization weight, back to back, and measures from the 24th result, once the bench has seen every context's first load return, to the 120th, four more loads of each context later, with every context loaded throughout: 1,969 cycles per candidate per engine at the top (release 1.3's release run).
 
 End of a candidate
