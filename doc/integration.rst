@@ -120,28 +120,28 @@ The static IR-drop limit of 3% is shared as 2.5% at the top and 0.5% inside an e
 ========  ======  =================  =================  ==============================  ==================
 Level     Share   VDD                VSS                Worst place                     Run
 ========  ======  =================  =================  ==============================  ==================
-top       2.5%    2.26% (14.2 mV)    1.66% (10.4 mV)    ``u_engine_2`` (VDD),           release 1.2, top
+top       2.5%    2.28% (14.3 mV)    1.67% (10.5 mV)    ``u_engine_2`` (VDD),           release 1.3, top
                                                         ``u_engine_4`` (VSS)
-engine    0.5%    0.442% (2.78 mV)   0.418% (2.63 mV)   at the channel buffer           release 1.2, engine
+engine    0.5%    0.442% (2.78 mV)   0.418% (2.63 mV)   at the channel buffer           release 1.3, engine
                                                         ``u_input.u_chan_0``
-sum       3%      2.70%              2.08%
+sum       3%      2.72%              2.09%
 ========  ======  =================  =================  ==============================  ==================
 
-The top's analysis feeds each engine's M6 pins with the engine's own signed-off power of 83.28 mW. That power counts every memory twice, once with its own energy from the kit's Liberty and once with the 1.2 mW for each memory that the engine's limits add. The power and the IR drop are therefore conservative estimates. The parts at SS on the workload:
+The top's analysis feeds each engine's M6 pins with the engine's own signed-off power of 84.06 mW. That power counts every memory twice, once with its own energy from the kit's Liberty and once with the 1.2 mW for each memory that the engine's limits add. The power and the IR drop are therefore conservative estimates. The parts at SS on the workload:
 
 =======================================  =========  ===================
 Part                                     Power      Run
 =======================================  =========  ===================
-engine standard cells                    18.22 mW   release 1.2, engine
-engine memories (14), kit Liberty        48.26 mW   release 1.2, engine
-engine memories, 1.2 mW each added       16.80 mW   release 1.2, engine
-engine, signed off                       83.28 mW   release 1.2, engine
-top standard cells                       2.94 mW    release 1.2, top
-six engines at 83.28 mW                  499.69 mW  release 1.2, top
-block, signed off                        502.63 mW  release 1.2, top
+engine standard cells                    18.97 mW   release 1.3, engine
+engine memories (14), kit Liberty        48.29 mW   release 1.3, engine
+engine memories, 1.2 mW each added       16.80 mW   release 1.3, engine
+engine, signed off                       84.06 mW   release 1.3, engine
+top standard cells                       2.97 mW    release 1.3, top
+six engines at 84.06 mW                  504.36 mW  release 1.3, top
+block, signed off                        507.32 mW  release 1.3, top
 =======================================  =========  ===================
 
-Without the added 1.2 mW for each memory, the same runs come to 66.48 mW for an engine and 401.83 mW for the block. The spare cells take 0.056 mW of the engine's and 0.117 mW of the top's standard-cell power.
+Without the added 1.2 mW for each memory, the same runs come to 67.26 mW for an engine and 406.52 mW for the block. The spare cells take 0.056 mW of the engine's and 0.117 mW of the top's standard-cell power.
 
 Clock
 -----
@@ -300,11 +300,11 @@ The memories are the kit's abstract macros (``fakeram_256x64``, ``fakeregfile_12
 =======================  ========================================================  ==============================
 Figure                   Rests on                                                  Run
 =======================  ========================================================  ==============================
-power, 502.63 mW block,  each memory's Liberty energy plus an added 1.2 mW for     release 1.2, top,
-83.28 mW per engine      every memory (100.8 mW of the block's), so the memories   release 1.2, engine
+power, 507.32 mW block,  each memory's Liberty energy plus an added 1.2 mW for     release 1.3, top,
+84.06 mW per engine      every memory (100.8 mW of the block's), so the memories   release 1.3, engine
                          count twice
-IR drop, every figure    the same power, and the upper grid as modelled under      release 1.2, top,
-                         Feed points                                               release 1.2, engine
+IR drop, every figure    the same power, and the upper grid as modelled under      release 1.3, top,
+                         Feed points                                               release 1.3, engine
 memory timing            one typical view for every corner, with a derate of 10%   every timing run
                          late and early, twice the cells'
 memory hold              about 50 ps at every corner, covered by five BUFx2 on     Plan, Floorplan
@@ -339,11 +339,11 @@ Known limitations
 ===========================================================  ====================================  ==============================
 Limitation                                                   Figure                                Run
 ===========================================================  ====================================  ==============================
-The top's IR drop is close to its share and holds only       2.26% of 2.5% on VDD                  release 1.2, top
+The top's IR drop is close to its share and holds only       2.28% of 2.5% on VDD                  release 1.3, top
 with the upper grid feeding at every point of Feed points
-Power and IR drop are conservative, because every memory     100.8 mW of 502.63 mW added           release 1.2, top
+Power and IR drop are conservative, because every memory     100.8 mW of 507.32 mW added           release 1.3, top
 counts with its Liberty energy and another 1.2 mW
-Memory timing comes from one typical view with a doubled     engine setup +37.9 ps at SS, hold     release 1.2, engine
+Memory timing comes from one typical view with a doubled     engine setup +37.9 ps at SS, hold     release 1.3, engine
 derate                                                       +17.0 ps at FF
 The scan hops have the thinnest port budgets                 +12.0 ps inside the engine, +16.9     engine sign-off 10,
                                                              ps outside                            flat timing 7

@@ -72,6 +72,9 @@ flat timing 13            sign-off     +122.0 ps   0      +70.4 ps     -        
 release 1.2, engine       sign-off     +37.9 ps    0      +17.0 ps     0         0      12,296 um2      release_1_2.rst
 flat timing 14            sign-off     +122.0 ps   0      +70.4 ps     -         -      -               release_1_2.rst
 release 1.2, top          sign-off     +50.6 ps    0      +23.3 ps     0         0      3,796 um2       release_1_2.rst
+release 1.3, engine       sign-off     +37.9 ps    0      +17.0 ps     0         0      12,296 um2      release_1_3.rst
+flat timing 15            sign-off     +122.0 ps   0      +70.4 ps     -         -      -               release_1_3.rst
+release 1.3, top          sign-off     +50.6 ps    0      +23.3 ps     0         0      3,796 um2       release_1_3.rst
 ========================  ===========  ==========  =====  ===========  ========  =====  ==============  ===============================
 
 A dash marks a figure that the run did not give. Areas are the cell area without fill, taps and memories. The sign-off rows come from ``signoff run`` of the level, whole or with ``--only slack,electrical,clocks``, and the route rows from the router's own extraction. Overflow counts the gcell edges over the adjusted capacity, which keeps tracks back for the detailed router; global routing itself stops on an overflow of real tracks, and the routing step stops where the router's routability check finds that the design will not route or the detailed router leaves a violation.

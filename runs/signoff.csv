@@ -21,7 +21,7 @@ pdec_top,exceptions,6
 pdec_top,hold_slack_ns,0.023343
 pdec_top,max_delays_ns,0.943
 pdec_top,period_ns,0.943
-pdec_top,power_mw,502.629
+pdec_top,power_mw,507.323
 pdec_top,setup_slack_ns,0.050619
 pdec_top,synth_cells,8292
 pdec_top,timed_endpoints,19401
