@@ -225,7 +225,7 @@ The schedule model (``make model``) issues every operation of one engine cycle b
                                                      lanes give only four outputs per issue
 ===========  ==================  ==================  ======================================
 
-The figures hold for any frozen set of that K.
+The figures hold for any frozen set of that K, to within 1%: in the testbench's workload run at K = 164, three random frozen sets gave 1,965, 1,980 and 1,983 cycles, against 1,969 with the frozen set of largest polarization weight (runs/release_1_3.rst).
 
 Four lanes miss the 2,000-cycle goal, so ``LANES`` stays at 8 although the engine is larger than its estimate (see Size). The goal is judged at its worst legal case, K = 164. The testbench's workload run sends 144 candidates of N = 512 and K = 164, with the frozen set of largest polarization weight, back to back, and measures from the 24th result, once the bench has seen every context's first load return, to the 120th, four more loads of each context later, with every context loaded throughout: 1,969 cycles per candidate per engine at the top (release 1.3's release run).
 

@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 mends an assertion of the engine that a legal reset fired, adds the test that finds it, judges the throughput goal at its worst legal case, and makes flat timing fail what it cannot time. It is released at commit b86bfe7, whose clean clone release run 1 of this release signed off; the commits after it change records and documents only, and put release 1.1's ECO edit list back in the tree (4f6de20), which no build or CI step reads. The outlines, pins and pin order, the engine constraint set and the top's constraints are release 1.2's, and so are both levels' layouts (below).
+Release 1.3 mends an assertion of the engine that a legal reset fired, adds the test that finds it, judges the throughput goal at its worst legal case, and makes flat timing fail what it cannot time. It is released at commit b86bfe7, whose clean clone release run 2 of this release signed off; the commits after it change records and documents only, and put release 1.1's ECO edit list back in the tree (4f6de20), which no build or CI step reads. The outlines, pins and pin order, the engine constraint set and the top's constraints are release 1.2's, and so are both levels' layouts (below).
 
 The assertion after a one-cycle reset
 -------------------------------------
@@ -33,6 +33,11 @@ Flat timing's parts that it cannot time
 ---------------------------------------
 
 When the timer found no path through an instance's port group, flat timing printed "-" and counted the group as passed, and it skipped a port for which no budget slack could be computed. Each such part now fails the check by name, and the report lists it (4786141). The new bad input ``bad-flat_unconnected`` (``make -f checks/checks.mk checks-bad``) is the top's final netlist with engine 3's ``res_credit`` pin unconnected. On the release's layouts in the project's home, the new check refused it in both modes ("6 parts cannot be timed: SS u_engine_3 result_credit: no setup path, SS u_engine_3 result_credit: no hold path, SS u_engine_3/res_credit: no budget slack, ..."), and the check as it stood at c145c23 passed it, with "-" in every column of engine 3's result_credit rows.
+
+Documents
+---------
+
+Six sentences of the interface chapter and the plan were made exact where a reader had to guess (1df2f09): the configuration hold names the configuration in force before the last configuration packet that took effect; the result's ``entry`` is the lowest entry in the chosen path's mask; the merger chooses the next packet when it takes the packet's first word, up to one word ahead of ``out_data``; a result packet that a reset cuts never gets its remaining words; the bits of ``in_llr`` outside the register table's fields are not used; and the schedule model's figures hold for any frozen set of a K. Each states what the RTL already did, and no test or layout run was made for them. The last rests on the schedule's rules, under which every leaf issues whatever its flag and only an information leaf's longer write-back depends on the flags, and on three scratch runs after the release: the generator's workload case with a random frozen set of K = 164 (NumPy seeds 1 to 3, noiseless LLRs, so that every candidate passes) through the release's bench gave 1,965, 1,980 and 1,983 cycles per candidate, against 1,969 with the frozen set of largest polarization weight. The plan's sentence gives that spread (within 1%).
 
 Sign-off runs
 -------------
@@ -95,6 +100,7 @@ What failed or went unchecked
 
 - Release run 1 was stopped before it could pass ``record`` (above).
 - The sweep covers one-cycle pulses in test mode at edges 120 to 200 after the last beat of N = 128 candidates of K = 100. One sampled low edge in functional mode, and the other phases of decodes of N = 256 and 512, are not swept by the bench; the mend does not depend on N or on the mode, since the assertion's window is the same.
+- The goal's figure comes from the frozen set of largest polarization weight. Random frozen sets at K = 164 ran up to 14 cycles slower in three scratch runs (1,983 cycles, 17 under the goal, against 31 for the goal's run); the frozen set is the demodulator's choice, and no run searched for the slowest set.
 - The release commit's recorded power of the top is release 1.2's 502.629 mW, not a run's (above); the release run's 507.32 mW lay within its 2%. After the release run, ``--record`` with ``--only power`` in the release clone, where each engine counts at its run's 84.06 mW, wrote 507.323 mW (136 s), which the records after the release hold.
 - The mutant survivors stay: engine 8, 16, 29 and 95, and at the top 17, 20, 21 and 27 (two bits of the ROM tables, a memory enable stuck at 1, a context's table selection). No better test was written for them in this release.
 - The open items of release 1.2 stay open: the top's boundary hold stage is a flow step, not a check, and CI builds no top; why the hold repair padded the scan outputs, and why clock-stage scan-input hops at +8.0 ps at FF took no buffer from a 25 ps repair, were not found; the top's margins are not held by a rule, and the port skew is not fixed at its cause; the input-port hold margins rest on a measured offset of 12 ps; the spare-register rule P3 is met by 1.7 ps at SS; the spare-register trial's output and enable were not wired, and the trial was not checked by ``equiv`` or ``rtl``; thin scan-hop budgets, power and IR drop on memory estimates, DRC on sampled windows and one extraction for all corners.
