@@ -52,6 +52,7 @@ Sign-off runs
 
   ``lock`` is not applicable in the clone, which has no copy of the locked limits beside it. In the project's home at 4f6de20, ``signoff run ... --only lock`` passed for both levels ("0 of 2 locked files are missing or changed"). ``frozen`` is not applicable: release 1.3 is a new run of both levels, not an ECO, so no start layout is frozen. ``levels`` passed at the top on the engine's report of the same run. The top counted each engine at that run's 84.06 mW.
 - In the release clone after the run: ``make handoff THREADS=8`` (2 min 36 s) wrote 34 files into build/handoff (``handoff: 34 files in build/handoff, see build/handoff/MANIFEST.txt``), with flat timing 15's reports, and ``make handoff-compare`` gave ``handoff_compare: PASS, 24 slacks within 1.0 ps or listed``, every slack of both levels equal to the sign-off's to the last digit given. The release clone's build folder took 12 GB (``du -sh``).
+- CI (``.ci/run``) from a clean clone of 0ef9989, with an empty home folder, passed in 976 s (``ci: passed in 976 s``), under the 20 minutes that the release allows.
 
 Against release 1.2
 -------------------
